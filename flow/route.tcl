@@ -9,7 +9,7 @@ suppress_message STA 1212
 # lacks (XOR, XNOR, HA); the slow view's arcs are the ones timed together
 suppress_message STA 1111
 
-set_thread_count $thread_count
+set_thread_count $route_thread_count
 read_db $build_dir/4_cts.odb
 set block [ord::get_db_block]
 
@@ -131,8 +131,14 @@ if {$antenna_nets > 0} {
 # Detailed route
 # =============================================================================
 
+# The globally routed database is kept, so that detailed routing can be
+# started again without the repair before it
+write_db $build_dir/5_1_groute.odb
+
+# A report of the violations left every fifth iteration shows where a run
+# that does not converge is stuck
 set drc_report $report_dir/5_2_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 
 set violations 0
 if {[file exists $drc_report]} {

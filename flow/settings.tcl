@@ -157,6 +157,9 @@ set macro_m5_offset  0.6
 # period, where the instances on paths with less than 50 ps of slack are
 # counted as the first estimate of the ECO's size
 set thread_count      8
+# Detailed routing is most of the run time; it gets 12 of the 15 cores, pinned
+# so that a run repeats exactly
+set route_thread_count 12
 set flow_mode         func
 set target_period_ps  1250
 set signoff_period_ps 1298.7
