@@ -157,8 +157,9 @@ PYTHON ?= python3
 
 .PHONY: test test-bench test-flow check-floorplan check-floorplan-bad signoff-early signoff clean
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad report-layout report-layout-bad checks-bad
+.PHONY: check-clock-tree check-clock-tree-bad
 
-# Continuous integration: the bench and its mutants on the RTL, then the flow through global
+# Continuous integration: the bench, its coverage and mutants on the RTL, then the flow through global
 # placement with the early sign-off of its database, the floorplan and chain check and the
 # shift simulation, and the four-state simulation of the RTL and the synthesized netlist.
 # All parts run, and the test fails if any does.
@@ -171,7 +172,7 @@ test:
 	echo "test passed"
 
 test-bench:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 test-flow: $(B)/3_1_place_global.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(B)/3_1_place_global.odb
@@ -270,6 +271,27 @@ report-layout-bad: $(PLACED)
 
 checks-bad: check-floorplan-bad check-scan-bad check-xprop-bad report-layout-bad
 
+# Slew, insertion delay and skew of every clock tree on the final layout
+FINAL_DB ?= $(B)/6_final.odb
+
+check-clock-tree: $(FINAL_DB)
+	FINAL_DB=$(FINAL_DB) $(OR_RUN) scripts/check_clock_tree.tcl
+
+# The same layout against a copy of the SDC that limits clock slews to 40 ps
+# must fail as a check
+check-clock-tree-bad: $(FINAL_DB)
+	@mkdir -p $(B)/cases
+	cp $(SDC) $(B)/cases/clock_bad.sdc
+	echo 'set_max_transition -clock_path 40 [all_clocks]' >> $(B)/cases/clock_bad.sdc
+	@status=0; FINAL_DB=$(FINAL_DB) CLOCK_SDC=$(B)/cases/clock_bad.sdc CLOCK_CHECK_DIR=$(B)/cases/clock_check \
+	    $(OR_RUN) scripts/check_clock_tree.tcl > $(B)/cases/clock_bad.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check_clock_tree passed the bad limit"; exit 1; \
+	elif grep -q "clock pins over the SDC's slew limit" $(B)/cases/clock_bad.log; then \
+	    grep -A20 "^Clock tree of" $(B)/cases/clock_bad.log; echo "check_clock_tree failed the bad limit, as it must"; \
+	else \
+	    tail -5 $(B)/cases/clock_bad.log; echo "check_clock_tree failed for another reason"; exit 1; \
+	fi
+
 # =============================================================================
 # Sign-off
 # =============================================================================
@@ -282,6 +304,7 @@ signoff: all
 	$(MAKE) check-scan SCAN_NETLIST=$(B)/views/$(DESIGN).v || failed="$$failed scan"; \
 	$(MAKE) check-xprop XPROP_NETLISTS="$(B)/1_synth.v $(B)/views/$(DESIGN).v" || failed="$$failed xprop"; \
 	$(MAKE) report-layout LAYOUT_DB=$(B)/6_final.odb LAYOUT_SPEF=$(B)/6_final.spef || failed="$$failed layout"; \
+	$(MAKE) check-clock-tree || failed="$$failed clock-tree"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 clean:

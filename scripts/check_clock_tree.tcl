@@ -3,13 +3,22 @@
 # =============================================================================
 
 # openroad -no_init -exit scripts/check_clock_tree.tcl, from the project's root,
-# with BUILD_DIR as for the flow and FINAL_DB to judge another database
+# with BUILD_DIR as for the flow and FINAL_DB to judge another database.
+# Reports slew at every pin of each clock tree, and insertion delay and skew
+# at its registers and macros, at SS, TT and FF in modes func and shift, and
+# fails where a slew is over the limit
 
 source flow/settings.tcl
 suppress_message STA 1212
 
 set final_db  [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$build_dir/6_final.odb"}]
-set check_dir $build_dir/clock_check
+
+# CLOCK_SDC judges the layout against another SDC, such as the bad case of
+# tests/cases, which limits clock slews below what the tree gives
+if {[info exists ::env(CLOCK_SDC)]} {
+    set sdc_file $::env(CLOCK_SDC)
+}
+set check_dir [expr {[info exists ::env(CLOCK_CHECK_DIR)] ? $::env(CLOCK_CHECK_DIR) : "$build_dir/clock_check"}]
 set corners   {SS TT FF}
 set modes     {func shift}
 
@@ -30,11 +39,17 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     # default arc; a run-time copy of the sequential Liberty drops that
     # condition, so the gated registers keep their clock in every mode
     file mkdir $check_dir/liberty
+    set library_limit {}
     foreach vt $vt_tags {
         foreach lib [corner_libs $vt $corner] {
             set handle [open $lib]
             set text [read $handle]
             close $handle
+            if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit]
+                    || ![regexp {time_unit\s*:\s*"1ps"} $text]} {
+                error "check_clock_tree: no default_max_transition in ps in $lib"
+            }
+            lappend library_limit $limit
             if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
                 set lib $check_dir/liberty/[file tail $lib]
                 set handle [open $lib w]
@@ -91,13 +106,14 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         foreach clock [lsort [dict keys $slews]] {
             set pins [lsort -real -decreasing -index 0 [dict get $slews $clock]]
             lassign [lindex $pins 0] worst worst_pin
-            set limit [expr {[dict exists $::slew_limits $clock] ? [dict get $::slew_limits $clock] : "none"}]
+            # The SDC's clock-path limit where it sets one, else the lowest
+            # default limit of the cell libraries at this corner
+            set limit [expr {[dict exists $::slew_limits $clock] ? [dict get $::slew_limits $clock] \
+                : [tcl::mathfunc::min {*}$library_limit]}]
             set over 0
-            if {$limit ne "none"} {
-                foreach entry $pins {
-                    if {[lindex $entry 0] > $limit} {
-                        incr over
-                    }
+            foreach entry $pins {
+                if {[lindex $entry 0] > $limit} {
+                    incr over
                 }
             }
             set latencies [expr {[dict exists $sinks $clock] ? [dict get $sinks $clock] : {}}]
@@ -131,7 +147,7 @@ set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad
 set rows {}
 foreach corner $corners {
     file delete $check_dir/$corner.txt
-    exec env CLOCK_CORNER=$corner FINAL_DB=$final_db $openroad -no_init -no_splash -exit \
+    exec env CLOCK_CORNER=$corner FINAL_DB=$final_db CLOCK_SDC=$sdc_file CLOCK_CHECK_DIR=$check_dir $openroad -no_init -no_splash -exit \
         scripts/check_clock_tree.tcl >@ stdout 2>@ stderr
     if {![file exists $check_dir/$corner.txt]} {
         error "check_clock_tree: the $corner session wrote no result"
@@ -150,17 +166,15 @@ set handle [open $report w]
 puts $handle "Clock tree of $final_db, from extracted parasitics (ps)"
 puts $handle [format "%-3s %-6s %-8s %6s %6s %7s %7s %7s %4s %7s %7s %7s %6s  %s" \
     corner mode clock pins sinks slew at_sink limit over ins_min ins_avg ins_max skew "worst slew at"]
+puts $handle "limit: the SDC's clock-path slew limit where set, else the cell libraries' default_max_transition"
 set over 0
-set limited 0
 foreach row $rows {
     puts $handle $row
     incr over [lindex $row 8]
-    if {[lindex $row 7] ne "none"} {
-        incr limited
-    }
 }
-if {!$limited} {
-    puts $handle "The SDC sets no slew limit on clock paths, so no slew is judged."
+if {[llength $rows] != [llength $corners] * [llength $modes] * 3} {
+    close $handle
+    error "check_clock_tree: [llength $rows] rows, one for each corner, mode and clock expected"
 }
 close $handle
 puts [exec cat $report]
