@@ -297,10 +297,13 @@ check-clock-tree-bad: $(FINAL_DB)
 # =============================================================================
 
 # The command, then the project's own scripts on the final netlist and layout;
-# every part runs, and the target fails if any does
+# every part runs, and the target fails if any does. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: all
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) check-scan SCAN_NETLIST=$(B)/views/$(DESIGN).v || failed="$$failed scan"; \
 	$(MAKE) check-xprop XPROP_NETLISTS="$(B)/1_synth.v $(B)/views/$(DESIGN).v" || failed="$$failed xprop"; \
 	$(MAKE) report-layout LAYOUT_DB=$(B)/6_final.odb LAYOUT_SPEF=$(B)/6_final.spef || failed="$$failed layout"; \

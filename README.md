@@ -61,8 +61,9 @@ at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 |---|---|
 | `make test` | the test command that CI runs (`.ci/run`): the bench on the RTL through `signoff`, the flow through global placement, `signoff run --early` on its database and the floorplan check |
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement in `build/tudela_ir/` |
-| `make signoff` | every stage to GDS and the whole sign-off run (hours; outside CI) |
-| `make check-floorplan-bad` | shows the floorplan check failing on a damaged floorplan |
+| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks on the final netlist and layout (hours; outside CI); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make checks-bad` | shows the floorplan, chain, scan, four-state and layout checks failing on their bad inputs |
+| `make check-clock-tree-bad` | shows the clock-tree check failing on the final layout against a 40 ps clock slew limit |
 
 Each stage is rebuilt when the content of its inputs changes. `build/` holds every built file and is not
 committed.
