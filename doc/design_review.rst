@@ -84,7 +84,8 @@ Every finding is listed in the table below with its failing case, severity, fix 
      - high
      - The base is synthesized and placed against 1,250 ps with SLVT held to about 22%, and signed off at
        1,298.7 ps. Every base run counts the instances on paths under 50 ps of slack at 770 MHz.
-     - run r01: no instance on a path under 50 ps at 770 MHz (WNS +62.8 ps, ideal clocks)
+     - run r01: no instance on a path under 50 ps at 770 MHz (WNS +62.8 ps, ideal clocks); run r05, routed: 212
+       instances under 50 ps (setup +22.7 ps at 770 MHz, -26.0 ps at 800 MHz, SLVT share 0.1%)
    * - R2-1
      - A 17th descriptor for a full queue waited in the ingress register and lowered ``in_ready`` until that queue
        released a head, up to a frame duration of 1 ms, so every other queue lost its latency bound.

@@ -470,27 +470,38 @@ the ECO's size.
 11 Status
 =========
 
-RTL freeze is not yet declared, and the outline joins the locked targets at freeze. The measured figures below come
-from run r01 (``runs/r01_first_placement.rst``), which placed the design with ideal clocks. The clock tree,
-routing and sign-off have not been run on it.
+The RTL is frozen at commit 671aad8, whose RTL files were last changed in commit 3a79bc1. The coverage check gave
+99.6% of lines and 99.1% of branches there, with no exclusion. A later RTL change needs a reason from a report, a
+review row or a failing test.
+
+The first whole sign-off run, r05 (``runs/r05_first_signoff.rst``), built commit 671aad8 from a clean clone to
+GDS and ran the sign-off command in both modes. Its figures are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Value (run r01)
-   * - cells after placement
-     - 48,796
+     - Value (run r05)
+   * - cells, synthesized and routed
+     - 46,354 and 61,299 (11,388 hold buffers)
    * - standard-cell area
-     - 8,035 um2, and 147 um2 of taps
+     - 9,129.3 um2
    * - core outline and utilization
-     - 186.7 x 124.2 um, 49.8% placed (52.8% with 700 um2 for the tree and hold repair)
-   * - WNS and TNS at SS, 1298.7 ps
-     - +62.8 ps, 0
-   * - WNS and TNS at SS, 1250 ps
-     - +14.1 ps, 0
+     - 186.7 x 124.2 um, 54.5%
+   * - setup slack at SS, 1298.7 ps
+     - +22.7 ps, TNS 0
+   * - setup slack at SS, 1250 ps (flow's report)
+     - -26.0 ps, TNS -53.1 ps
+   * - hold slack at FF and SS
+     - +6.3 ps and +9.3 ps
+   * - slew
+     - one pin at 324.9 ps against 320 ps at SS
+   * - static drop, VDD and VSS
+     - 0.96% and 0.99%
+   * - power at TT, ``workload``
+     - 96.2 mW, 75.4 mW of it in the macros
    * - instances on paths under 50 ps of slack at 770 MHz
-     - 0
+     - 212
    * - SLVT share of cells
-     - 0%
+     - 0.1%

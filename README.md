@@ -8,48 +8,61 @@ day reaches it. A 544-bit bus from the packet buffer passes through the block on
 flat level, `tudela_ir`, of about 48,800 cells and twelve `fakeregfile_128x64` macros. It is to be signed off at
 770 MHz and then brought to 800 MHz by a timing ECO on the frozen routed database.
 
-![Placed layout, run r02](runs/r02_place.png)
+![Routed layout, run r05](runs/r05_final.png)
 
-Placed layout of run r02 (186.7 x 124.2 um core): queue and flow macros in two rows on the north and south edges
-with their pin channels to the west, the logic channel between them, and the through-bus band on the east side.
+Routed layout of run r05 (186.7 x 124.2 um core): queue and flow macros in two rows on the north and south edges
+with their pin channels to the west, the logic channel between them, and the through-bus band on the east side,
+whose M5 and M7 wires run from the north to the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. The figures below are the latest measured ones, each with the run and the
-commit that gave it. Placement figures have ideal clocks.
+The design is **not signed off**. The first whole sign-off run, r05, built every stage from a clean clone of
+commit 671aad8 to GDS and gave SIGNOFF FAIL on two items: one pin 4.9 ps over the slew limit, and the record file
+that it had not yet written (`runs/r05_first_signoff.rst`). Figures come from the sign-off command unless the
+table says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, base | 770 MHz (1.2987 ns) at SS, 0.63 V, 100 C, 5% OCV | WNS +49.2 ps, TNS 0 after placement with scan chains; +24.9 ps in the sign-off command on a routed trial without chains | r02, f04b82b; r03, 7ff1581 |
-| Main clock, ECO | 800 MHz (1.25 ns) | WNS +0.5 ps, TNS 0 after placement; ECO not started | r02, f04b82b |
-| Hold at FF | 8 ps uncertainty | -3.3 ps on 1 of 11,328 endpoints (routed trial); +11.7 ps after the tree with scan chains | r03, 7ff1581; r04, 34f85ec |
-| Size | about 48,000 cells, 48 to 64 queues | 48,609 cells, 64 queues | r02, f04b82b |
-| Outline | about 1.5:1, 53% utilization | 186.7 x 124.2 um, 49.6% placed (the outline allows 700 um2 for the tree and hold repair) | r02, f04b82b |
-| Routing layers | M1 to M7 | routed on M2 to M7 with 0 violations; drc, lvs and routing checks pass (routed trial) | r03, 7ff1581 |
-| Static IR drop | 3% per rail, 2 mW a macro | not run | |
-| SLVT share | at most 28% of cells | 0% | r02, f04b82b |
+| Main clock, base | 770 MHz (1.2987 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +22.7 ps, TNS 0, modes func and shift | r05, 671aad8 |
+| Main clock, ECO | 800 MHz (1.25 ns) | -26.0 ps, TNS -53.1 ps in the flow's final report; ECO not started | r05, 671aad8 |
+| Hold | at SS and FF, 8 ps uncertainty | +6.3 ps at FF, +9.3 ps at SS | r05, 671aad8 |
+| Slew | 320 ps (cell libraries) | one pin at 324.9 ps at SS (open) | r05, 671aad8 |
+| Size | about 48,000 cells, 48 to 64 queues | 46,354 cells synthesized, 61,299 routed (11,388 of them hold buffers), 64 queues | r05, 671aad8 |
+| Outline | about 1.5:1, 53% utilization | 186.7 x 124.2 um, 54.5% with the tree and repair (project layout report) | r05, 671aad8 |
+| Routing layers | M1 to M7 | signals on M2 to M7, 0 router violations; drc, lvs, routing and antenna pass | r05, 671aad8 |
+| Static IR drop | 3% per rail, 2 mW a macro | 0.96% on VDD, 0.99% on VSS | r05, 671aad8 |
+| Power | (figure only) | 96.2 mW at TT in the `workload` run, 75.4 mW of it in the macros | r05, 671aad8 |
+| SLVT share | at most 28% of cells | 0.1% (project layout report) | r05, 671aad8 |
+| Clock trees | slew, skew and insertion measured by the project | `clk`: 72.3 ps worst slew, 243.5 to 303.3 ps insertion at SS; passes (`scripts/check_clock_tree.tcl` of 1cfe4b1) | r05, 671aad8 |
 | Queue head to sorter stamp | at most 11 cycles | 10 cycles, 11 with a held event (RTL assertion in every bench run) | b01, 5e3c978 |
-| Enqueue rate | above 595.24 M descriptors/s | 710.71 M/s at 770 MHz (`workload`) | b01, 5e3c978 |
-| Release rate | above 595.24 M descriptors/s | 676.83 M/s at 770 MHz (`workload`) | b01, 5e3c978 |
-| ECO size | at most 4% of instances | not started; 67 instances on paths under 50 ps at 770 MHz | r02, f04b82b |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, coverage passes, 27 of 30 and 19 of 20 | b01, 5e3c978 |
+| Enqueue rate | above 595.24 M descriptors/s | 710.71 M/s at 770 MHz (`workload`) | r05, 671aad8 |
+| Release rate | above 595.24 M descriptors/s | 676.83 M/s at 770 MHz (`workload`) | r05, 671aad8 |
+| ECO size | at most 4% of instances | not started; 212 instances on paths under 50 ps at 770 MHz (project layout report) | r05, 671aad8 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, gate-level runs pass on both netlists, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants | r05, 671aad8 |
+
+## RTL freeze
+
+The RTL is frozen at commit 671aad8. Its files (`rtl/`, `models/`, `design.json`) were last changed in commit
+3a79bc1, and the coverage check gave 99.6% of lines and 99.1% of branches with no exclusion. A later RTL change
+needs a reason from a report, a review row or a failing test, which its commit names.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review table
-(`doc/design_review.rst`), the full-size RTL, the self-checking testbench with its reference model, the constraints
-for modes `func` and `shift`, and the flow through placement with the floorplan, power grid, scan flop swap and ten
-scan chains stitched by location. The project's own checks (floorplan and chains, scan shift simulation, four-state
-simulation, layout report) each fail on their bad input under `tests/cases/` (`make checks-bad`).
+(`doc/design_review.rst`), the full-size RTL, frozen, the self-checking testbench with its reference model, the
+constraints for modes `func` and `shift`, and the flow from synthesis through scan, placement, clock trees,
+routing, fill and GDS to the hand-off views in `build/tudela_ir/views/`. One `make signoff` from a clean clone
+reached GDS and a verdict in both modes (run r05). The project's own checks (floorplan and chains, scan shift
+simulation, four-state simulation, layout report, clock-tree report) each fail on their bad input under
+`tests/cases/` (`make checks-bad`, `make check-clock-tree-bad`).
+
+Open (each is listed in `signoff/pending` with its figure): one slew of 324.9 ps against 320 ps, the engine's
+stage clock gates that the block architecture calls for, and the 800 MHz ECO.
 
 Known weaknesses: the bench runs with 64 queues only, since it may not override parameters, so the 48-queue build
-is not exercised by it. Four mutants survive the bench (`runs/b01_bench_mutants.rst`). The engine's stage registers
-have no clock gates.
-
-Open (each is listed in `signoff/pending` with its reason): a clock tree, routing and GDS of the flow's own
-database with scan chains (run r03 is a trial without them; r04 reached the tree), the last hold and
-slew misses after routing, the hand-off views, a whole sign-off run, RTL freeze, and the ECO. See
-`runs/README.rst` for the run table.
+is not exercised by it. Four mutants survive the bench (`runs/b01_bench_mutants.rst`). Hold repair of the scan
+inputs adds 11,388 buffers, and detailed routing takes 2.5 hours, most of it in the dense head-store region
+(`runs/r05_first_signoff.rst`).
 
 ## Use
 
