@@ -50,13 +50,14 @@ $(B)/kit/unpacked:
 
 # A stage's stamp holds the hash of its inputs and of the variables that it
 # reads, and is rewritten only when that hash changes, so a stage reruns on a
-# change of content and never on a change of date alone.
+# change of content and never on a change of date alone. Only the contents
+# are hashed, so that a build folder named by another path stays up to date.
 STAMP_VARS = DESIGN_JSON RTL_FILES
 
 define stamp
 	@mkdir -p $(@D)
 	@{ $(foreach var,$(STAMP_VARS),echo '$(var)=$($(var))';) \
-	   sha256sum $(filter-out FORCE $(B)/kit/unpacked,$^); } | sha256sum > $@.new
+	   for input in $(filter-out FORCE $(B)/kit/unpacked,$^); do sha256sum < $$input; done; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
