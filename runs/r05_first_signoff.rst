@@ -121,7 +121,7 @@ database it passes: utilization 54.5%, row utilization 0.699 in the band, 0.579 
 0.1% of 61,299 cells, bus pin order kept, ten chains as stitched. The slack report gave WNS +22.7 ps at
 1.2987 ns and 212 instances on paths under 50 ps of slack, the first estimate of the ECO's size.
 
-The clock-tree check was not part of ``make signoff`` at this commit. Run separately on the same final database
+The clock-tree check was not part of ``make signoff`` at commit 671aad8. Run separately on the same final database
 (``scripts/check_clock_tree.tcl`` of commit 1cfe4b1), it passed. Its figures at SS are listed below.
 
 .. list-table::
@@ -148,6 +148,28 @@ The clock-tree check was not part of ``make signoff`` at this commit. Run separa
      - 66.1 to 70.3
      - 4.2
      - 87
+
+Second make signoff, commit 488f81f
+===================================
+
+``make signoff`` was run again in a fresh clone of commit 488f81f, which holds the pending list above, the
+layout report that leaves fill out, the clock-tree check in the target and ``runs/signoff.csv``. The clone used
+the build folder of this run. The stamps of that commit named each input's path, and an earlier
+``make checks-bad`` had reached the same folder by its absolute path, so the power grid and both placement stages
+were rebuilt (the placed database came out bit-identical to r04's). The clock tree, routing, final and view
+stages were up to date and were not rebuilt. The stamps now hash contents only (commit d6dc468). The command's
+lines::
+
+    PASS  lock         2 of 2 items passed
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst _64000_/B 0.3249 ns (at most 0.32)
+    PASS  record       18 of 18 items passed
+    SIGNOFF OPEN tudela_ir (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Every other check passed all of its items, and so did the project's checks: the scan shift simulation, the
+four-state simulation of the RTL and both netlists, the layout report and the clock-tree check. ``make signoff``
+ended without a failure, since the command's OPEN verdict exits 0.
 
 Weaknesses seen in this run
 ===========================

@@ -18,8 +18,9 @@ whose M5 and M7 wires run from the north to the south edge.
 
 The design is **not signed off**. The first whole sign-off run, r05, built every stage from a clean clone of
 commit 671aad8 to GDS and gave SIGNOFF FAIL on two items: one pin 4.9 ps over the slew limit, and the record file
-that it had not yet written (`runs/r05_first_signoff.rst`). Figures come from the sign-off command unless the
-table says otherwise.
+that it had not yet written. `make signoff` of commit 488f81f on the same build gave **SIGNOFF OPEN**, with 28
+checks passed and only that slew open, and every project check passed (`runs/r05_first_signoff.rst`). Figures
+come from the sign-off command unless the table says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -33,7 +34,7 @@ table says otherwise.
 | Static IR drop | 3% per rail, 2 mW a macro | 0.96% on VDD, 0.99% on VSS | r05, 671aad8 |
 | Power | (figure only) | 96.2 mW at TT in the `workload` run, 75.4 mW of it in the macros | r05, 671aad8 |
 | SLVT share | at most 28% of cells | 0.1% (project layout report) | r05, 671aad8 |
-| Clock trees | slew, skew and insertion measured by the project | `clk`: 72.3 ps worst slew, 243.5 to 303.3 ps insertion at SS; passes (`scripts/check_clock_tree.tcl` of 1cfe4b1) | r05, 671aad8 |
+| Clock trees | slew, skew and insertion measured by the project | `clk`: 72.3 ps worst slew, 243.5 to 303.3 ps insertion, 59.8 ps skew at SS; passes | r05, 488f81f |
 | Queue head to sorter stamp | at most 11 cycles | 10 cycles, 11 with a held event (RTL assertion in every bench run) | b01, 5e3c978 |
 | Enqueue rate | above 595.24 M descriptors/s | 710.71 M/s at 770 MHz (`workload`) | r05, 671aad8 |
 | Release rate | above 595.24 M descriptors/s | 676.83 M/s at 770 MHz (`workload`) | r05, 671aad8 |
@@ -59,7 +60,9 @@ simulation, four-state simulation, layout report, clock-tree report) each fail o
 Open (each is listed in `signoff/pending` with its figure): one slew of 324.9 ps against 320 ps, the engine's
 stage clock gates that the block architecture calls for, and the 800 MHz ECO.
 
-Known weaknesses: the bench runs with 64 queues only, since it may not override parameters, so the 48-queue build
+Known weaknesses: stage stamps named each input's path up to commit 488f81f, so a build folder reached by
+another path was rebuilt; since d6dc468 they hash contents only, and existing build folders rebuild once. The
+bench runs with 64 queues only, since it may not override parameters, so the 48-queue build
 is not exercised by it. Four mutants survive the bench (`runs/b01_bench_mutants.rst`). Hold repair of the scan
 inputs adds 11,388 buffers, and detailed routing takes 2.5 hours, most of it in the dense head-store region
 (`runs/r05_first_signoff.rst`).
