@@ -103,3 +103,15 @@ min    = 595.24
 [[goal]]
 figure = "bench_release_mfps"
 min    = 595.24
+
+# ------------------------------------------------------------------------------
+# Outline, set at RTL freeze: a core of 23,185 um2 holds the frozen netlist's
+# cells, tap cells and macros with its clock trees and repair (12,290 um2) at
+# 53% utilization, and the die adds 2.16 um on each side. The lower bound
+# lets the core shrink by 5% if repair comes out smaller.
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 23300
+max    = 24600
