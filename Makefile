@@ -110,7 +110,7 @@ $(B)/3_place.sha: $(SETTINGS) flow/place.tcl flow/picture.py $(SDC) $(B)/3_1_pla
 $(B)/3_place.odb: $(B)/3_place.sha
 	$(call run_stage,3_place,$(OR_RUN) flow/place.tcl)
 
-$(B)/4_cts.sha: $(SETTINGS) flow/cts.tcl $(SDC) $(B)/3_place.odb FORCE
+$(B)/4_cts.sha: $(SETTINGS) flow/cts.tcl flow/scan_restitch.tcl $(SDC) $(B)/3_place.odb FORCE
 	$(stamp)
 $(B)/4_cts.odb: $(B)/4_cts.sha
 	$(call run_stage,4_cts,$(OR_RUN) flow/cts.tcl)
@@ -120,7 +120,12 @@ $(B)/5_route.sha: $(SETTINGS) flow/route.tcl $(SDC) $(B)/4_cts.odb FORCE
 $(B)/5_route.odb: $(B)/5_route.sha
 	$(call run_stage,5_route,$(OR_RUN) flow/route.tcl)
 
-$(B)/6_final.sha: $(SETTINGS) flow/finish.tcl $(SDC) $(B)/5_route.odb FORCE
+$(B)/5_3_post_route.sha: $(SETTINGS) flow/post_route.tcl flow/incremental.tcl $(SDC) $(B)/5_route.odb FORCE
+	$(stamp)
+$(B)/5_3_post_route.odb: $(B)/5_3_post_route.sha
+	$(call run_stage,5_3_post_route,$(OR_RUN) flow/post_route.tcl)
+
+$(B)/6_final.sha: $(SETTINGS) flow/finish.tcl $(SDC) $(B)/5_3_post_route.odb FORCE
 	$(stamp)
 $(B)/6_final.odb: $(B)/6_final.sha
 	$(call run_stage,6_final,$(OR_RUN) flow/finish.tcl)
@@ -135,7 +140,7 @@ $(B)/7_views.done: $(B)/7_views.sha
 # Targets
 # =============================================================================
 
-.PHONY: all synth floorplan scan pdn place-global place cts route finish views
+.PHONY: all synth floorplan scan pdn place-global place cts route post-route finish views
 all: views
 synth:        $(B)/1_synth.v
 floorplan:    $(B)/2_1_floorplan.odb
@@ -145,6 +150,7 @@ place-global: $(B)/3_1_place_global.odb
 place:        $(B)/3_place.odb
 cts:          $(B)/4_cts.odb
 route:        $(B)/5_route.odb
+post-route:   $(B)/5_3_post_route.odb
 finish:       $(B)/6_final.odb
 views:        $(B)/7_views.done
 

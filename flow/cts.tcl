@@ -40,7 +40,9 @@ set clock_buffers      {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set bus_spine_taps     8
 set bus_leaf_sinks     18
-set hold_margin_ps     15
+# Hold drifted by about 3 ps from this estimate to global route in run r05,
+# and the post-route stage repairs on extracted parasitics
+set hold_margin_ps     5
 set setup_margin_ps    0
 
 # Mode flow is func with scan_en and test_mode free, so that repair also sees
@@ -161,6 +163,19 @@ set_cts_config -skip_nets {bus_clk}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# The tree builder gives every root net a double-spacing rule, the 64 gated
+# head-store entry trees too. Those roots run through the densest rows, and
+# in run r05 the last passes of detailed routing worked on spacing faults
+# beside them; the rule stays on the clk and cfg_clk trunks only.
+set ndr_cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [string match *entry_clk* [$net getName]]} {
+        $net setNonDefaultRule NULL
+        incr ndr_cleared
+    }
+}
+puts "double-spacing rule taken off $ndr_cleared head-store entry clock nets"
+
 # =============================================================================
 # Macros on the register tree
 # =============================================================================
@@ -226,6 +241,12 @@ foreach {read_pin write_pin} $macro_clock_pins {
 
 detailed_placement
 check_placement -verbose
+
+# =============================================================================
+# Scan chains by clock leaf
+# =============================================================================
+
+source flow/scan_restitch.tcl
 
 # =============================================================================
 # Constraints on the built tree

@@ -10,7 +10,7 @@ suppress_message STA 1212
 suppress_message STA 1111
 
 set_thread_count $thread_count
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_post_route.odb
 set block [ord::get_db_block]
 
 set corners {SS FF}

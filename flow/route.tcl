@@ -37,7 +37,7 @@ set_dont_use $dont_use
 # =============================================================================
 
 set layer_adjustment 0.25
-set hold_margin_ps   20
+set hold_margin_ps   5
 set setup_margin_ps  0
 set slew_margin_pct  10
 
@@ -92,9 +92,9 @@ puts $routed
 # =============================================================================
 
 # The wires now have their layers and detours, which the placement estimate
-# did not see. Hold at FF moves most, and extraction takes about 10 ps more
-# off it, hence the wider margin than after the tree; slews are kept 10% under
-# the limit for the same reason.
+# did not see. Hold at FF moved by about 2 ps from here to sign-off in run
+# r05, and the post-route stage repairs what is left on extracted parasitics.
+# Slews are kept 10% under the limit.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose

@@ -1,0 +1,225 @@
+# =============================================================================
+# incremental.tcl - repair and reroute on a routed database
+# =============================================================================
+
+# Used by the post-route stage and by the ECO rounds. A routed database is
+# changed by repair commands between snapshot_design and reroute_changes:
+# only new, resized and moved cells are legalized, and only their nets lose
+# their wires and are routed again.
+
+# Slow and fast corners with extracted parasitics, the macro's only view in
+# both; ASAP7 has one set of extraction rules, so both corners read one SPEF
+proc read_corners_extracted {spef} {
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach vt $::vt_tags {
+            foreach lib [corner_libs $vt $corner] {
+                read_liberty -corner $corner $lib
+            }
+        }
+        read_liberty -corner $corner $::macro_lib
+    }
+    extract_and_read $spef
+}
+
+proc extract_and_read {spef} {
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner 1
+    }
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc ps {seconds} {
+    return [format "%.1f" [sta::time_sta_ui $seconds]]
+}
+
+proc slack_line {label} {
+    set line [format "%-14s" $label]
+    foreach corner {SS FF} {
+        set scene [sta::find_scene $corner]
+        append line [format "  %s setup %8s %10s  hold %8s %10s" $corner \
+            [ps [sta::worst_slack_scene $scene max]] [ps [sta::total_negative_slack_scene_cmd $scene max]] \
+            [ps [sta::worst_slack_scene $scene min]] [ps [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+    return $line
+}
+
+# =============================================================================
+# Snapshots
+# =============================================================================
+
+# Master and place of every cell, and the pins of every net
+proc snapshot_design {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        dict set nets [$net getName] [net_pins $net]
+    }
+    return [list $cells $nets]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Cells added, removed, resized and moved since a snapshot
+proc cell_changes {block snapshot} {
+    set cells [lindex $snapshot 0]
+    set changes [dict create added {} removed {} resized {} moved {}]
+    set present [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set present $name 1
+        if {![dict exists $cells $name]} {
+            dict lappend changes added $name
+            continue
+        }
+        lassign [dict get $cells $name] master x y
+        if {[[$inst getMaster] getName] ne $master} {
+            dict lappend changes resized $name
+        } elseif {[list $x $y] ne [$inst getLocation]} {
+            dict lappend changes moved $name
+        }
+    }
+    foreach name [dict keys $cells] {
+        if {![dict exists $present $name]} {
+            dict lappend changes removed $name
+        }
+    }
+    return $changes
+}
+
+# =============================================================================
+# Legalization of the changed cells only
+# =============================================================================
+
+# Cells unchanged since the snapshot are locked while the detailed placer
+# runs, so that only new and resized cells move
+proc place_changed {block snapshot} {
+    set cells [lindex $snapshot 0]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+        lassign [dict get $cells $name] master
+        if {[[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# =============================================================================
+# Routing of the changed nets
+# =============================================================================
+
+# Nets that are new, whose pins changed, or that reach a changed cell
+proc changed_nets {block snapshot} {
+    set nets [lindex $snapshot 1]
+    set changes [cell_changes $block $snapshot]
+    set touched [dict create]
+    foreach kind {added resized moved} {
+        foreach name [dict get $changes $kind] {
+            dict set touched $name 1
+        }
+    }
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+            lappend found $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[dict exists $touched [[$iterm getInst] getName]]} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+# Global routing of the changed nets, then detailed routing. A pin that the
+# router finds no access to (DRT-1231) can sit on a net that was not touched:
+# that net loses its wires too and routing starts again, at most three times.
+proc reroute_changes {block snapshot log_prefix} {
+    set nets [changed_nets $block $snapshot]
+    puts "rerouting [llength $nets] nets, [destroy_wires $nets] of them had wires"
+    global_route -end_incremental -congestion_report_file ${log_prefix}_congestion.rpt -verbose
+
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set log ${log_prefix}_detailed_$attempt.log
+        utl::teeFileBegin $log
+        set failed [catch {detailed_route -output_drc ${log_prefix}_drc.rpt -verbose 1} message]
+        utl::teeFileEnd
+        if {!$failed} {
+            return [drc_count ${log_prefix}_drc.rpt]
+        }
+        set handle [open $log]
+        set text [read $handle]
+        close $handle
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {![llength $pins]} {
+            error "detailed routing stopped: $message"
+        }
+        set extra {}
+        foreach {match pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "detailed routing names an unknown pin $pin"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend extra [$iterm getNet]
+            }
+        }
+        puts "DRT-1231 on [llength $extra] nets: their wires are destroyed and routing starts again"
+        destroy_wires $extra
+    }
+    error "detailed routing stopped on pins without access three times"
+}
+
+proc drc_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set handle [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    return $count
+}
