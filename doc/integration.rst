@@ -8,43 +8,143 @@ Tudela-IR Integration Notes
 The chip carries two instances of ``tudela_ir``, one for each 400GbE uplink. The instances share nothing inside,
 and each sits in the path of its uplink's packet-buffer bus, which enters on its north edge and leaves on its south
 edge toward the egress MAC. The queue manager drives the west edge, and the egress scheduler takes released
-descriptors on the east edge. The port behaviour is specified in the interface specification (``interface.rst``),
-and the floorplan and budgets in the plan (``plan.rst``).
+descriptors on the east edge. The port behaviour is specified in the interface specification, and the floorplan
+and budgets in the block specification.
 
-2 Clocks and resets
-===================
-
-The chip must provide the clocks and resets of the table below. The three clocks are asynchronous to one another,
-and the block synchronizes every crossing itself.
+The block ships in two revisions, one for each stepping of the chip. They have the same function, outline,
+macros, pins and power grid, so one LEF abstract and one pin order serve both. They differ in their cells and
+therefore in their netlist, Liberty, SPEF and SDC. The revisions are listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 18 16 30 36
 
-   * - Pin
+   * - Revision
+     - ``clk``
+     - Sign-off configuration
+     - Database
+   * - base, first stepping
+     - 770 MHz, 1.2987 ns
+     - ``signoff/tudela_ir.toml``
+     - ``build/tudela_ir/``, built by ``make``
+   * - ECO, second stepping
+     - 800 MHz, 1.25 ns
+     - ``signoff/tudela_ir_eco.toml``
+     - ``build/tudela_ir_eco/``, built by ``make eco``
+
+The ECO revision is made by timing ECO rounds on the routed base database. The rounds resize, swap, add or move
+cells and touch at most 4% of the instances in all, and each round is proved equivalent to the frozen RTL.
+
+Neither revision is signed off yet. The base's run r05 gave SIGNOFF OPEN with one pin at 324.9 ps against the
+320 ps slew limit, and the ECO had not been run. Later runs refresh the figures marked r05 in these notes.
+
+2 Pins
+======
+
+Signal pins sit on the die edge, on the layers and in the order of the table below. Buses run from bit 0, and the
+pitches are those of run r05. The exact shapes are in the LEF abstract and the pin-order file (section 11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 56 16
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports, in order
+     - Pitch
+   * - west
+     - M4
+     - 216
+     - from north to south: ``ctl_req``, ``ctl_we``, ``ctl_addr``, ``ctl_wdata``, ``ctl_ack``, ``ctl_rdata``,
+       ``cfg_clk``, ``cfg_rst_n``, ``in_valid``, ``in_ready``, ``in_qid``, ``in_desc``, ``clk``, ``rst_n``,
+       ``in_credit_valid``, ``in_credit_qid``, ``tod``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 0.24 um
+   * - east
+     - M4
+     - 72
+     - from north to south: ``out_valid``, ``out_ready``, ``out_qid``, ``out_desc``
+     - 0.72 um
+   * - north
+     - M5, M7
+     - 546
+     - from west to east: ``bus_rst_n``, ``bus_clk``, then ``bus_in_data``, ``bus_in_side``
+     - 0.128 um a pair
+   * - south
+     - M5, M7
+     - 544
+     - from west to east: ``bus_out_data``, ``bus_out_side``
+     - 0.128 um a pair
+
+The west and east pins lie over the logic channel between the two macro rows (y from 38.5 to 90.1 um in r05). The
+through bus takes a band at the east end of the north and south edges, from ``bus_*_data[0]`` at the west end to
+``bus_*_side[31]`` at the east end (x from 153.1 to 187.9 um in r05). Even bits are on M5 and odd bits on M7. Bit N
+enters on the north edge and leaves on the south edge at the same x, so a bus routed straight through the instance
+needs no reordering. The bus passes through two register stages on ``bus_clk`` and is not read by the regulator
+(interface specification, section 9).
+
+3 Clocks, resets and scan
+=========================
+
+The chip must provide the clocks of the table below. They are asynchronous to one another, and the block
+synchronizes every crossing itself. The insertion delay is the mean arrival at the block's registers, which the
+Liberty view of each revision also gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 10 30 24
+
+   * - Clock
      - Frequency
-     - Notes
+     - Edge
+     - Insertion delay SS, TT, FF (r05)
+     - Serves
    * - ``clk``
-     - 770 MHz, 800 MHz on the second stepping
-     - main clock, also the clock of ``tod``, the queue manager and the egress scheduler interfaces
+     - 770 MHz, 800 MHz on the ECO revision
+     - west
+     - 250.7, 188.6, 155.6 ps
+     - regulator, ``tod``, queue manager and egress scheduler ports
    * - ``bus_clk``
      - 1.0 GHz
-     - clock of the packet-buffer bus
+     - north
+     - 134.2, 100.9, 82.6 ps
+     - the two through-bus stages
    * - ``cfg_clk``
      - 100 MHz
-     - clock of the configuration bus
-   * - ``rst_n``, ``cfg_rst_n``, ``bus_rst_n``
-     - active low
-     - asserted and released at any time, each held low for at least its minimum length (interface specification,
-       section 11)
-   * - ``scan_en``, ``test_mode``
-     - static
-     - tied to 0 in functional use, both 1 for scan shift at 100 MHz on all three clock pins
+     - west
+     - 62.3, 45.7, 36.7 ps
+     - the control port
+
+Each clock has its own active-low reset pin (``rst_n``, ``bus_rst_n``, ``cfg_rst_n``). A reset pin may be asserted
+and released at any time, passes through a two-flop synchronizer in its domain, and must be held low for at least
+4 cycles of its own clock. After ``rst_n`` rises, the flow table is rewritten for 128 cycles and ``in_ready`` rises
+at the 131st ``clk`` edge. What each reset does alone is given in the interface specification, section 11.
 
 ``tod`` must be a free-running count of nanoseconds in the ``clk`` domain that wraps at 2^28. Both instances may
 share one time of day.
 
-3 Queue manager
+``scan_en`` and ``test_mode`` must be tied to 0 in functional use. For scan shift both are 1, and all three clock
+pins run at 100 MHz. In test mode each reset pin drives its domain directly, without the synchronizer. The chains
+are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Length (r05)
+   * - 0 to 7
+     - ``clk``
+     - 1,141 or 1,142 flip-flops
+   * - 8
+     - ``bus_clk``
+     - 1,090 flip-flops
+   * - 9
+     - ``cfg_clk``
+     - 87 flip-flops
+
+4 Queue manager
 ===============
 
 The queue manager sends each descriptor with its queue number ``{class, port}`` and must count credits for every
@@ -58,14 +158,14 @@ The arrival time in a descriptor must be at or before ``tod`` when it is sent, a
 queue so long that it is too old when it becomes head. These and the other limits are listed in the interface
 specification, section 10.
 
-4 Egress scheduler
+5 Egress scheduler
 ==================
 
 The egress scheduler takes descriptors on ``out_*`` by valid/ready. It may hold ``out_ready`` low, but never for
 longer than the interface specification allows in section 10, because stamps held longer leave the window in which
 the block can order them.
 
-5 Configuration software
+6 Configuration software
 ========================
 
 After every ``rst_n``, software waits for STATUS.ready and then writes the static word of each flow in use
@@ -73,23 +173,13 @@ After every ``rst_n``, software waits for STATUS.ready and then writes the stati
 a flow must cover the duration of its largest frame at its rate. CLAMP_COUNT and OLD_ARRIVAL_COUNT should read 0 in
 a correct system, and DROP_COUNT reads 0 while the queue manager keeps to its credits.
 
-6 Through bus
-=============
-
-The 512 payload bits and 32 sideband bits pass through in two ``bus_clk`` register stages. Their pins lie in a band
-about 35 um wide at the east end of the north and south edges, in bit order from ``bus_*_data[0]`` at the west end
-to ``bus_*_side[31]`` at the east end, with even bits on M5 and odd bits on M7. Bit N enters on the north edge and
-leaves on the south edge at the same x, so a bus routed straight through the instance needs no reordering.
-``bus_clk`` and ``bus_rst_n`` enter on the north edge just west of the band. The exact pin positions are in the
-block's LEF.
-
 7 Port budgets
 ==============
 
-Each interface leaves the outside logic the share of the clock period in the table below, as input delay for an
+Each interface leaves the outside logic the share of its clock period in the table below, as input delay for an
 input and as output delay for an output. The delays count from the mean arrival of the block's own clock at its
-registers, so the chip's clock tree must balance the logic outside against the block's insertion delay, which the
-Liberty view gives.
+registers, so the chip's clock tree must balance the logic outside against the block's insertion delay (section 3).
+The skew between the port registers of one clock was at most 18.1 ps at SS in r05.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +188,8 @@ Liberty view gives.
    * - Interface
      - Ports
      - Share
-     - At 770 MHz
-     - At 800 MHz
+     - Base, 770 MHz
+     - ECO, 800 MHz
    * - Descriptor in and credits
      - ``in_*``
      - 40%
@@ -125,49 +215,87 @@ Liberty view gives.
      - 40%
      - 4,000 ps
      - 4,000 ps
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - 50%
+     - of the chain's clock
+     - of the chain's clock
 
 ``in_ready``, ``in_credit_valid``, ``out_valid`` and ``ctl_ack`` come straight from registers, and ``in_valid``
-and ``out_ready`` drive only a first register stage.
+and ``out_ready`` drive only a first register stage. The reset pins are timed to the first synchronizer stage only,
+within one period of their clock.
 
-8 Power
-=======
+8 Supply and static drop
+========================
 
-The block's supply pins are its M7 straps, and the chip grid must connect to them over their whole length. The
-block's own grid holds the static drop from those pins to every cell within 3% of the supply, with 2 mW for each
-macro as an estimate. The drop of the chip's grid up to the M7 pins adds to that and is the chip's share of the
-supply budget.
+The block has one supply, VDD and VSS. Its supply pins are 18 vertical M7 straps of each net, 0.544 um wide at a
+pitch of 10.8 um, which run over the whole core height. The chip's grid must connect to every strap.
 
-9 Hand-off views
-================
-
-``make views`` builds the hand-off views of the table below from the final routed database.
+Of the chip's static drop budget, the block takes 3% of the supply on each rail (18.9 mV at 0.63 V), counted from
+its M7 pins to every cell. The chip's grid up to those pins must keep within the rest of the chip's budget, because
+the two drops add. The drop was analysed with ideal supplies on the M7 pins and 2 mW for each macro, and is given
+in the table below with the power of the workload.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit
+     - Run r05
+   * - static drop on VDD
+     - 3%
+     - 0.96% (6.7 mV), estimate
+   * - static drop on VSS
+     - 3%
+     - 0.99% (6.9 mV), estimate
+   * - power at TT in the sustained workload at 770 MHz
+     -
+     - 96.2 mW, 75.4 mW of it in the macros, estimate
+
+9 Keep-outs
+===========
+
+The block uses M1 to M7, with signals on M2 to M7, and the LEF abstract obstructs M1 to M7 over the whole outline
+(190.998 x 128.52 um). Chip routing may therefore cross the block on M8 and above only. The core is 2.16 um inside
+the die edge on every side, and the pins lie on the die edge itself. Inside the block, each macro has a hard
+keep-out of 2 um and a pin channel of 10 um on its west side, and the through-bus band ends 3 um from the east die
+edge. The abstract carries no halo, so the spacing to neighbouring blocks is set by the chip's floorplan.
+
+10 Macro views
+==============
+
+The twelve ``fakeregfile_128x64`` macros have abstract views of the ASAP7 PDK with typical timing and power only.
+Their timing is derated by 10% at every corner, against 5% for the cells and nets. The slack of every path
+through a macro rests on that view and is an estimate, at every corner of both revisions. So is the macro power,
+and with it the power and the static drop of section 8.
+
+11 Databases and views
+======================
+
+Each revision is rebuilt from a clean checkout with the installed tools. ``make`` runs the base flow, one stage a
+database from synthesis to the final routed database and its GDS in ``build/tudela_ir/``. ``make eco`` then runs
+the ECO rounds from the base's final database into ``build/tudela_ir_eco/``. ``make views`` writes the hand-off
+views of both revisions into the ``views/`` folder of each build folder, and ``make signoff`` rebuilds both and runs
+the sign-off command on each configuration. The views are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
    * - View
      - Use
    * - GDS
      - layout for the chip's assembly, DRC and LVS
-   * - LEF
-     - abstract with the pin positions, obstructions and M7 supply pins, for placement and routing of the chip
-   * - Liberty
-     - timing model of the ports for the chip's static timing analysis
+   * - LEF abstract
+     - outline, pins, obstructions and M7 supply pins, for placement and routing of the chip
+   * - Liberty SS, TT, FF
+     - timing model of the ports at each corner, for the chip's static timing analysis
    * - Verilog netlist
      - final netlist with scan, for simulation, equivalence and LVS
-   * - SPEF
+   * - SPEF SS, TT, FF
      - parasitics of the routed block, for timing of the chip with the netlist
-   * - SDC
-     - the block's constraints for modes ``func`` and ``shift``
-
-The views of the ``fakeregfile_128x64`` macros in the ASAP7 PDK are abstract and typical only. Every timing figure
-that passes through a macro, the Liberty view of the block included, and the macro power behind the drop analysis
-are therefore estimates.
-
-10 Status
-=========
-
-RTL freeze is not yet declared, and the block is not signed off. The base database is built for 770 MHz. The
-800 MHz database will be made from it by the timing ECO in ``eco/``, which changes no netlist function, floorplan,
-macro, pin or grid.
+   * - SDC ``func``, ``shift``
+     - the block's constraints in each mode, with the revision's ``clk`` period
+   * - pin order
+     - edge, layer, position and bit of every pin, written from the database

@@ -385,11 +385,61 @@ it against the bus band and partly inside it.
 =============
 
 The ``clk`` tree is built on the register sinks, and the macro clock pins are joined to it after it is built.
-Clock wires are estimated on M5. Clock
-gates serve the head-store entries. The engine's stage registers are not gated: they load in every cycle, which
-costs clock power and is an open item. The ``bus_clk`` tree is a spine along the band, and the
-``cfg_clk`` tree serves only the few registers of the control side. Skew, insertion delay and slew at every clock
-pin are measured on the final layout at each corner and mode by the project's own script.
+Clock wires are estimated on M5. Clock gates serve the head-store entries, whose registers load only when their
+queue gets a new head. The engine's stage registers are not gated, because they hold an operation in most cycles
+and a gate would stop their clock too seldom to pay for itself, as the measurement below shows. The ``bus_clk``
+tree is a spine along the band, and the ``cfg_clk`` tree serves only the few registers of the control side. Skew,
+insertion delay and slew at every clock pin are measured on the final layout at each corner and mode by the
+project's own script.
+
+The occupancy of the engine's six stages, from the state read to the update (edges 3 to 8 of section 3.2), was
+measured on the RTL in the testbench's sustained workload (test ``workload`` at 1.2987 ns, as the sign-off command
+runs it). A probe bound into ``ir_elig`` counts the cycles in which each stage holds a head event (its frame bit)
+and those in which it holds any operation (frame, refresh or control bit). It changes nothing in the run, which
+gives the same 710.71 and 676.83 M descriptors/s as run r05. ``scripts/engine_occupancy.py`` repeats the
+measurement. The stages carry one stream, so their shares agree to within one cycle. The register count comes
+from the synthesized netlist of run r05 (``build/tudela_ir/1_synth.v``). The power figures come from the power
+check of the sign-off command in run r05, at TT with the activity of the same test on the final netlist, through
+its per-instance table (``build/signoff/tudela_ir/power/instances.tsv``) and its list of clock-network instances.
+The results are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Figure
+     - Value
+   * - clk cycles of the workload, whole run and throughput window
+     - 4,983 and 4,000
+   * - stage holds a head event, whole run
+     - 77.5%
+   * - stage holds any operation, whole run
+     - 78.0%
+   * - stage holds a head event, throughput window
+     - 88.8%
+   * - stage holds any operation, throughput window
+     - 89.4%
+   * - stage registers of the engine, of all flip-flops
+     - 1,237 of 10,310 (12.0%)
+   * - clock network (tree buffers, head-store gates and their nets)
+     - 5.48 mW
+   * - leaf buffers of the stage registers, shared out by sink count
+     - 0.83 mW (15% of the clock network)
+   * - clock pins of the stage registers (0.97 uW each, counted as sequential power)
+     - 1.19 mW
+   * - clock power of the stage registers (leaf buffers and clock pins)
+     - 2.02 mW
+   * - saving of ideal gates, whole run
+     - 0.44 mW (0.5% of 96.2 mW)
+   * - saving of ideal gates, throughput window
+     - 0.21 mW (0.2% of 96.2 mW)
+
+A gate on each stage, enabled by the stage ahead, would stop its clock only in the idle cycles, which are 22.0% of
+the whole run (reset, table walk and drain included) and 10.6% at the sustained rate. The saving is therefore at
+most 0.44 mW, and 0.21 mW at line rate, before the power of the gates themselves. This does not justify a change
+of the frozen RTL. The register and clock figures rest on the kit's TT Liberty and on activity from a simulation
+without delays, which leaves glitch power out. The total of 96.2 mW contains 75.4 mW of macro power from the
+typical-only macro view, so the shares of the total are estimates.
 
 9 Power grid
 ============
