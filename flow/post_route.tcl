@@ -62,6 +62,11 @@ set repaired [slack_line "rerouted"]
 puts $repaired
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $report_dir/5_3_electrical_after.txt
 
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 \
+    > $report_dir/5_3_paths.txt
+report_checks -path_delay max -digits 1 -fields {slew cap fanout} >> $report_dir/5_3_paths.txt
+report_checks -path_delay min -corner FF -digits 1 -fields {slew cap fanout} >> $report_dir/5_3_paths.txt
+
 write_db $build_dir/5_3_post_route.odb
 
 # =============================================================================
