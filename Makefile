@@ -120,7 +120,7 @@ $(B)/5_route.sha: $(SETTINGS) flow/route.tcl $(SDC) $(B)/4_cts.odb FORCE
 $(B)/5_route.odb: $(B)/5_route.sha
 	$(call run_stage,5_route,$(OR_RUN) flow/route.tcl)
 
-$(B)/5_3_post_route.sha: $(SETTINGS) flow/post_route.tcl flow/incremental.tcl $(SDC) $(B)/5_route.odb FORCE
+$(B)/5_3_post_route.sha: $(SETTINGS) flow/post_route.tcl flow/incremental.tcl flow/extract.tcl $(SDC) $(B)/5_route.odb FORCE
 	$(stamp)
 $(B)/5_3_post_route.odb: $(B)/5_3_post_route.sha
 	$(call run_stage,5_3_post_route,$(OR_RUN) flow/post_route.tcl)

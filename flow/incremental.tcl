@@ -7,9 +7,8 @@
 # only new, resized and moved cells are legalized, and only their nets lose
 # their wires and are routed again.
 
-# Slow and fast corners with extracted parasitics, the macro's only view in
-# both; ASAP7 has one set of extraction rules, so both corners read one SPEF
-proc read_corners_extracted {spef} {
+# Slow and fast corners, the macro's only view in both
+proc read_corners {} {
     define_corners SS FF
     foreach corner {SS FF} {
         foreach vt $::vt_tags {
@@ -19,7 +18,26 @@ proc read_corners_extracted {spef} {
         }
         read_liberty -corner $corner $::macro_lib
     }
-    extract_and_read $spef
+}
+
+# ASAP7 has one set of extraction rules, so both corners read one SPEF
+proc read_extracted {spef} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Extraction drops the router's patches from the wires in memory, and the
+# detailed router then finds breaks and spacing faults all over the layout.
+# Ahead of any rerouting, a database is therefore extracted by a session of
+# its own; in the session that edits it, only after write_db.
+proc extract_in_child {odb spef} {
+    set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    exec env EXTRACT_DB=$odb EXTRACT_SPEF=$spef $openroad -no_init -no_splash -exit flow/extract.tcl \
+        >@ stdout 2>@ stderr
+    if {![file exists $spef]} {
+        error "extraction of $odb wrote no $spef"
+    }
 }
 
 proc extract_and_read {spef} {
@@ -29,9 +47,7 @@ proc extract_and_read {spef} {
     }
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
-    foreach corner {SS FF} {
-        read_spef -corner $corner $spef
-    }
+    read_extracted $spef
 }
 
 proc ps {seconds} {

@@ -11,10 +11,12 @@ suppress_message STA 1212
 suppress_message STA 1111
 
 set_thread_count $route_thread_count
+extract_in_child $build_dir/5_route.odb $build_dir/5_3_routed.spef
 read_db $build_dir/5_route.odb
 set block [ord::get_db_block]
 
-read_corners_extracted $build_dir/5_3_extracted.spef
+read_corners
+read_extracted $build_dir/5_3_routed.spef
 set ::clock_tree_built 1
 read_constraints flow $target_period_ps
 set_dont_use $dont_use
@@ -56,8 +58,9 @@ set changes [cell_changes $block $snapshot]
 
 set violations [reroute_changes $block $snapshot $report_dir/5_3_post_route]
 check_antennas -report_file $report_dir/5_3_antennas.txt
+write_db $build_dir/5_3_post_route.odb
 
-extract_and_read $build_dir/5_3_extracted.spef
+extract_and_read $build_dir/5_3_rerouted.spef
 set repaired [slack_line "rerouted"]
 puts $repaired
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $report_dir/5_3_electrical_after.txt
@@ -66,8 +69,6 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
     > $report_dir/5_3_paths.txt
 report_checks -path_delay max -digits 1 -fields {slew cap fanout} >> $report_dir/5_3_paths.txt
 report_checks -path_delay min -corner FF -digits 1 -fields {slew cap fanout} >> $report_dir/5_3_paths.txt
-
-write_db $build_dir/5_3_post_route.odb
 
 # =============================================================================
 # Report
