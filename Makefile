@@ -125,7 +125,7 @@ $(B)/5_3_post_route.sha: $(SETTINGS) flow/post_route.tcl flow/incremental.tcl fl
 $(B)/5_3_post_route.odb: $(B)/5_3_post_route.sha
 	$(call run_stage,5_3_post_route,$(OR_RUN) flow/post_route.tcl)
 
-$(B)/6_final.sha: $(SETTINGS) flow/finish.tcl $(SDC) $(B)/5_3_post_route.odb FORCE
+$(B)/6_final.sha: $(SETTINGS) flow/finish.tcl flow/gds.tcl $(SDC) $(B)/5_3_post_route.odb FORCE
 	$(stamp)
 $(B)/6_final.odb: $(B)/6_final.sha
 	$(call run_stage,6_final,$(OR_RUN) flow/finish.tcl)
