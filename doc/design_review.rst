@@ -70,7 +70,9 @@ Every finding is listed in the table below with its failing case, severity, fix 
      - high
      - Bus pins alternate on M5 and M7 in a band of about 35 um, regulator cells are placed in the band, pin
        channels are 10 um, and the outline is sized from the cell area after the clock tree and hold repair.
-     - run r01: row density 0.58 in the band, 0.54 in the logic channel, no global route overflow
+     - run r01: row density 0.58 in the band, 0.54 in the logic channel, no global route overflow; run r06,
+       routed and signed off: utilization 51.4% with the tree and repair, rows 0.615 in the band and 0.551 in the
+       logic channel, no overflow, detailed routing clean in 23 minutes
    * - DR-8
      - The second multiply stage reduced 15 rows, added 47 bits and subtracted the burst, about 1,480 ps at SS
        against a period of 1,250 ps.
@@ -85,7 +87,9 @@ Every finding is listed in the table below with its failing case, severity, fix 
      - The base is synthesized and placed against 1,250 ps with SLVT held to about 22%, and signed off at
        1,298.7 ps. Every base run counts the instances on paths under 50 ps of slack at 770 MHz.
      - run r01: no instance on a path under 50 ps at 770 MHz (WNS +62.8 ps, ideal clocks); run r05, routed: 212
-       instances under 50 ps (setup +22.7 ps at 770 MHz, -26.0 ps at 800 MHz, SLVT share 0.1%)
+       instances under 50 ps (setup +22.7 ps at 770 MHz, -26.0 ps at 800 MHz, SLVT share 0.1%); run r06, signed
+       off at 770 MHz after post-route repair against 1,250 ps: 47 instances under 50 ps (setup +51.9 ps at
+       770 MHz, +3.2 ps at 800 MHz in the flow's report, SLVT share 0.2%)
    * - R2-1
      - A 17th descriptor for a full queue waited in the ingress register and lowered ``in_ready`` until that queue
        released a head, up to a frame duration of 1 ms, so every other queue lost its latency bound.

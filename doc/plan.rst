@@ -524,34 +524,37 @@ The RTL is frozen at commit 671aad8, whose RTL files were last changed in commit
 99.6% of lines and 99.1% of branches there, with no exclusion. A later RTL change needs a reason from a report, a
 review row or a failing test.
 
-The first whole sign-off run, r05 (``runs/r05_first_signoff.rst``), built commit 671aad8 from a clean clone to
-GDS and ran the sign-off command in both modes. Its figures are listed below.
+The base is frozen at commit 185594b, whose ``make signoff`` gave SIGNOFF PASS for ``tudela_ir`` at 770 MHz with
+every project check passing (run r06, ``runs/r06_lean_base.rst``). Its netlist function, floorplan, macros, pins
+and power grid stay as they are, and so do the scripts that build its database, so that ``make`` rebuilds it. The
+800 MHz revision is reached by ECO rounds on its final database (``eco/``). The figures of the frozen base are
+listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Value (run r05)
+     - Value (run r06)
    * - cells, synthesized and routed
-     - 46,354 and 61,299 (11,388 hold buffers)
+     - 46,354 and 51,373 (1,458 hold buffers)
    * - standard-cell area
-     - 9,129.3 um2
-   * - core outline and utilization
-     - 186.7 x 124.2 um, 54.5%
+     - 8,404.7 um2
+   * - core outline and utilization with the tree and repair
+     - 186.7 x 124.2 um, 51.4% against 53%
    * - setup slack at SS, 1298.7 ps
-     - +22.7 ps, TNS 0
+     - +51.9 ps, TNS 0
    * - setup slack at SS, 1250 ps (flow's report)
-     - -26.0 ps, TNS -53.1 ps
+     - +3.2 ps, TNS 0
    * - hold slack at FF and SS
-     - +6.3 ps and +9.3 ps
-   * - slew
-     - one pin at 324.9 ps against 320 ps at SS
-   * - static drop, VDD and VSS
-     - 0.96% and 0.99%
+     - +3.3 ps and +16.1 ps
+   * - slew, capacitance and fanout
+     - no violation
+   * - static drop
+     - 0.96%
    * - power at TT, ``workload``
-     - 96.2 mW, 75.4 mW of it in the macros
+     - 95.7 mW, 75.4 mW of it in the macros (estimate, typical-only macro view)
    * - instances on paths under 50 ps of slack at 770 MHz
-     - 212
+     - 47
    * - SLVT share of cells
-     - 0.1%
+     - 0.2%

@@ -248,3 +248,19 @@ SS libraries as a single corner with one SPEF, and the difference was not traced
 
 Not checked in this run: the antenna rules, which the ASAP7 technology LEF does not state, so the command reports
 them as not applicable.
+
+Base sign-off, commit 185594b
+=============================
+
+``make signoff`` was run again in a fresh clone of commit 185594b inside the project's workspace, so that the
+command found the lock, with the build folder of this run. That commit holds the pending list without the slew row
+and ``runs/signoff.csv`` from the run above. No stage was rebuilt; the command and the project's checks ran. The
+command's last lines::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tudela_ir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The scan shift simulation through all ten chains, the four-state simulation of the RTL and both netlists, the
+layout report and the clock-tree check passed again with the figures above, and ``make signoff`` ended without a
+failure. The base is frozen at this commit.

@@ -8,64 +8,70 @@ day reaches it. A 544-bit bus from the packet buffer passes through the block on
 flat level, `tudela_ir`, of about 48,800 cells and twelve `fakeregfile_128x64` macros. It is to be signed off at
 770 MHz and then brought to 800 MHz by a timing ECO on the frozen routed database.
 
-![Routed layout, run r05](runs/r05_final.png)
+![Routed layout, run r06](runs/r06_final.png)
 
-Routed layout of run r05 (186.7 x 124.2 um core): queue and flow macros in two rows on the north and south edges
-with their pin channels to the west, the logic channel between them, and the through-bus band on the east side,
-whose M5 and M7 wires run from the north to the south edge.
+Routed layout of run r06, the frozen base (186.7 x 124.2 um core): queue and flow macros in two rows on the north
+and south edges with their pin channels to the west, the logic channel between them, and the through-bus band on
+the east side, whose M5 and M7 wires run from the north to the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. The first whole sign-off run, r05, built every stage from a clean clone of
-commit 671aad8 to GDS and gave SIGNOFF FAIL on two items: one pin 4.9 ps over the slew limit, and the record file
-that it had not yet written. `make signoff` of commit 488f81f on the same build gave **SIGNOFF OPEN**, with 28
-checks passed and only that slew open, and every project check passed (`runs/r05_first_signoff.rst`). Figures
-come from the sign-off command unless the table says otherwise.
+The 770 MHz base is **signed off**: `make signoff` of commit 185594b, in a fresh clone whose build folder was that
+of run r06, gave **SIGNOFF PASS** for `tudela_ir` (29 checks passed, lock and record among them), and every project
+check passed (`runs/r06_lean_base.rst`). The 800 MHz ECO is not signed off yet. Figures come from the sign-off
+command unless the table says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, base | 770 MHz (1.2987 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +22.7 ps, TNS 0, modes func and shift | r05, 671aad8 |
-| Main clock, ECO | 800 MHz (1.25 ns) | -26.0 ps, TNS -53.1 ps in the flow's final report; ECO not started | r05, 671aad8 |
-| Hold | at SS and FF, 8 ps uncertainty | +6.3 ps at FF, +9.3 ps at SS | r05, 671aad8 |
-| Slew | 320 ps (cell libraries) | one pin at 324.9 ps at SS (open) | r05, 671aad8 |
-| Size | about 48,000 cells, 48 to 64 queues | 46,354 cells synthesized, 61,299 routed (11,388 of them hold buffers), 64 queues | r05, 671aad8 |
-| Outline | about 1.5:1, 53% utilization | 186.7 x 124.2 um, 54.5% with the tree and repair (project layout report) | r05, 671aad8 |
-| Routing layers | M1 to M7 | signals on M2 to M7, 0 router violations; drc, lvs, routing and antenna pass | r05, 671aad8 |
-| Static IR drop | 3% per rail, 2 mW a macro | 0.96% on VDD, 0.99% on VSS | r05, 671aad8 |
-| Power | (figure only) | 96.2 mW at TT in the `workload` run, 75.4 mW of it in the macros | r05, 671aad8 |
-| SLVT share | at most 28% of cells | 0.1% (project layout report) | r05, 671aad8 |
-| Clock trees | slew, skew and insertion measured by the project | `clk`: 72.3 ps worst slew, 243.5 to 303.3 ps insertion, 59.8 ps skew at SS; passes | r05, 488f81f |
+| Main clock, base | 770 MHz (1.2987 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +51.9 ps, TNS 0, modes func and shift | r06, 185594b |
+| Main clock, ECO | 800 MHz (1.25 ns) | +3.2 ps, TNS 0 in the flow's final report of the base; ECO rounds not yet signed off | r06, 185594b |
+| Hold | at SS and FF, 8 ps uncertainty | +3.3 ps at FF, +16.1 ps at SS | r06, 185594b |
+| Slew, capacitance, fanout | cell library limits (320 ps slew) | no violation | r06, 185594b |
+| Size | about 48,000 cells, 48 to 64 queues | 46,354 cells synthesized, 51,373 routed (1,458 of them hold buffers), 64 queues | r06, 185594b |
+| Outline | about 1.5:1, 53% utilization | 186.7 x 124.2 um core, die 24,547 um2; 51.4% with the tree and repair (project layout report) | r06, 185594b |
+| Routing layers | M1 to M7 | signals on M2 to M7, 0 router violations; drc, lvs and routing pass. Antennas are not applicable: the ASAP7 technology LEF states no antenna rules | r06, 185594b |
+| Static IR drop | 3% per rail, 2 mW a macro | 0.96% | r06, 185594b |
+| Power | (figure only) | 95.7 mW at TT in the `workload` run, 75.4 mW of it in the macros (estimate: typical-only macro view) | r06, 185594b |
+| SLVT share | at most 28% of cells | 0.2% (project layout report) | r06, 185594b |
+| Clock trees | slew, skew and insertion measured by the project | `clk`: 73.2 ps worst slew, 243.1 to 301.1 ps insertion, 58.0 ps skew at SS; passes | r06, 185594b |
 | Queue head to sorter stamp | at most 11 cycles | 10 cycles, 11 with a held event (RTL assertion in every bench run) | b01, 5e3c978 |
-| Enqueue rate | above 595.24 M descriptors/s | 710.71 M/s at 770 MHz (`workload`) | r05, 671aad8 |
-| Release rate | above 595.24 M descriptors/s | 676.83 M/s at 770 MHz (`workload`) | r05, 671aad8 |
-| ECO size | at most 4% of instances | not started; 212 instances on paths under 50 ps at 770 MHz (project layout report) | r05, 671aad8 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, gate-level runs pass on both netlists, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants | r05, 671aad8 |
+| Enqueue rate | above 595.24 M descriptors/s | 710.71 M/s at 770 MHz (`workload`) | r06, 185594b |
+| Release rate | above 595.24 M descriptors/s | 676.83 M/s at 770 MHz (`workload`) | r06, 185594b |
+| ECO size | at most 4% of instances | rounds not yet run on the frozen base; 47 instances on paths under 50 ps at 770 MHz (project layout report) | r06, 185594b |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes, gate-level runs pass on both netlists, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants | r06, 185594b |
 
-## RTL freeze
+## Freeze
 
-The RTL is frozen at commit 671aad8. Its files (`rtl/`, `models/`, `design.json`) were last changed in commit
-3a79bc1, and the coverage check gave 99.6% of lines and 99.1% of branches with no exclusion. A later RTL change
-needs a reason from a report, a review row or a failing test, which its commit names.
+The RTL is frozen at commit 671aad8; its files (`rtl/`, `models/`, `design.json`) were last changed in commit
+3a79bc1. The base is frozen at commit 185594b: netlist function, floorplan, macros, pins and power grid, and the
+scripts that build its database, so that `make` rebuilds it. The 800 MHz work is a set of ECO rounds on its
+final database (`eco/`).
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review table
-(`doc/design_review.rst`), the full-size RTL, frozen, the self-checking testbench with its reference model, the
-constraints for modes `func` and `shift`, and the flow from synthesis through scan, placement, clock trees,
-routing, fill and GDS to the hand-off views in `build/tudela_ir/views/`. One `make signoff` from a clean clone
-reached GDS and a verdict in both modes (run r05). The project's own checks (floorplan and chains, scan shift
-simulation, four-state simulation, layout report, clock-tree report) each fail on their bad input under
-`tests/cases/` (`make checks-bad`, `make check-clock-tree-bad`).
+(`doc/design_review.rst`), the full-size RTL, the self-checking testbench with its reference model, the constraints
+for modes `func` and `shift`, the flow from synthesis through scan, placement, clock trees, routing, post-route
+repair, fill and GDS to the hand-off views, and the sign-off of the 770 MHz base (run r06). The engine's stage
+registers stay without clock gates, settled by measurement in `doc/plan.rst`, section 8. The project's own checks
+(floorplan and chains, scan shift simulation, four-state simulation, layout report, clock-tree check) each fail on
+their bad input under `tests/cases/` (`make checks-bad`, `make check-clock-tree-bad`).
 
-Open (each is listed in `signoff/pending` with its figure): one slew of 324.9 ps against 320 ps, the engine's
-stage clock gates that the block architecture calls for, and the 800 MHz ECO.
+Open (listed in `signoff/pending`): the 800 MHz ECO rounds, their sign-off and the ECO size.
 
-Known weaknesses: stage stamps named each input's path up to commit 488f81f, so a build folder reached by
-another path was rebuilt; since d6dc468 they hash contents only, and existing build folders rebuild once. The
-bench runs with 64 queues only, since it may not override parameters, so the 48-queue build
-is not exercised by it. Four mutants survive the bench (`runs/b01_bench_mutants.rst`). Hold repair of the scan
-inputs adds 11,388 buffers, and detailed routing takes 2.5 hours, most of it in the dense head-store region
-(`runs/r05_first_signoff.rst`).
+Run r06 closed the weaknesses of run r05. Scan chains are restitched by clock leaf after the tree, which cut the
+hold buffers from 11,388 to 1,458. Taking the double-spacing rule off the head-store entry trees, with the fewer
+buffers, cut detailed routing from 148 to 23 minutes. A post-route stage repairs slew, setup and hold on extracted
+parasitics.
+
+Known weaknesses:
+- The bench runs with 64 queues only, since it may not override parameters, so the 48-queue build is not
+  exercised by it.
+- Four mutants survive the bench (`runs/b01_bench_mutants.rst`).
+- The layout report reads 8.2 ps less setup slack at 770 MHz than the sign-off command (+43.7 against +51.9 ps),
+  and the cause was not traced.
+- The base's hold margin at FF is small (+3.3 ps), since the post-route stage repairs to 2 ps on extracted
+  parasitics.
 
 ## Use
 
@@ -77,7 +83,7 @@ at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 |---|---|
 | `make test` | the test command that CI runs (`.ci/run`): the bench on the RTL through `signoff`, the flow through global placement, `signoff run --early` on its database and the floorplan check |
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement in `build/tudela_ir/` |
-| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks on the final netlist and layout (hours; outside CI); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks on the final netlist and layout (about 1.5 hours from a clean checkout; outside CI); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make checks-bad` | shows the floorplan, chain, scan, four-state and layout checks failing on their bad inputs |
 | `make check-clock-tree-bad` | shows the clock-tree check failing on the final layout against a 40 ps clock slew limit |
 
