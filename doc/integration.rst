@@ -35,14 +35,15 @@ therefore in their netlist, Liberty, SPEF and SDC. The revisions are listed in t
 The ECO revision is made by timing ECO rounds on the routed base database. The rounds resize, swap, add or move
 cells and touch at most 4% of the instances in all, and each round is proved equivalent to the frozen RTL.
 
-Neither revision is signed off yet. The base's run r05 gave SIGNOFF OPEN with one pin at 324.9 ps against the
-320 ps slew limit, and the ECO had not been run. Later runs refresh the figures marked r05 in these notes.
+The base is signed off at 770 MHz and frozen at commit 185594b (run r06, SIGNOFF PASS). Figures marked r06 in
+these notes come from that run. The pins, floorplan and power grid are those of the frozen base and are shared by
+both revisions.
 
 2 Pins
 ======
 
 Signal pins sit on the die edge, on the layers and in the order of the table below. Buses run from bit 0, and the
-pitches are those of run r05. The exact shapes are in the LEF abstract and the pin-order file (section 11).
+pitches are those of the frozen base. The exact shapes are in the LEF abstract and the pin-order file (section 11).
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +77,9 @@ pitches are those of run r05. The exact shapes are in the LEF abstract and the p
      - from west to east: ``bus_out_data``, ``bus_out_side``
      - 0.128 um a pair
 
-The west and east pins lie over the logic channel between the two macro rows (y from 38.5 to 90.1 um in r05). The
+The west and east pins lie over the logic channel between the two macro rows (y from 38.5 to 90.1 um). The
 through bus takes a band at the east end of the north and south edges, from ``bus_*_data[0]`` at the west end to
-``bus_*_side[31]`` at the east end (x from 153.1 to 187.9 um in r05). Even bits are on M5 and odd bits on M7. Bit N
+``bus_*_side[31]`` at the east end (x from 153.1 to 187.9 um). Even bits are on M5 and odd bits on M7. Bit N
 enters on the north edge and leaves on the south edge at the same x, so a bus routed straight through the instance
 needs no reordering. The bus passes through two register stages on ``bus_clk`` and is not read by the regulator
 (interface specification, section 9).
@@ -97,22 +98,22 @@ Liberty view of each revision also gives.
    * - Clock
      - Frequency
      - Edge
-     - Insertion delay SS, TT, FF (r05)
+     - Insertion delay SS, TT, FF (r06)
      - Serves
    * - ``clk``
      - 770 MHz, 800 MHz on the ECO revision
      - west
-     - 250.7, 188.6, 155.6 ps
+     - 251.3, 188.4, 155.0 ps
      - regulator, ``tod``, queue manager and egress scheduler ports
    * - ``bus_clk``
      - 1.0 GHz
      - north
-     - 134.2, 100.9, 82.6 ps
+     - 130.9, 98.6, 80.9 ps
      - the two through-bus stages
    * - ``cfg_clk``
      - 100 MHz
      - west
-     - 62.3, 45.7, 36.7 ps
+     - 63.2, 46.3, 37.1 ps
      - the control port
 
 Each clock has its own active-low reset pin (``rst_n``, ``bus_rst_n``, ``cfg_rst_n``). A reset pin may be asserted
@@ -133,7 +134,7 @@ are listed in the table below.
 
    * - Chains
      - Clock
-     - Length (r05)
+     - Length
    * - 0 to 7
      - ``clk``
      - 1,141 or 1,142 flip-flops
@@ -179,7 +180,7 @@ a correct system, and DROP_COUNT reads 0 while the queue manager keeps to its cr
 Each interface leaves the outside logic the share of its clock period in the table below, as input delay for an
 input and as output delay for an output. The delays count from the mean arrival of the block's own clock at its
 registers, so the chip's clock tree must balance the logic outside against the block's insertion delay (section 3).
-The skew between the port registers of one clock was at most 18.1 ps at SS in r05.
+The skew between the port registers of one clock was at most 18.3 ps at SS in r06.
 
 .. list-table::
    :header-rows: 1
@@ -242,16 +243,16 @@ in the table below with the power of the workload.
 
    * - Figure
      - Limit
-     - Run r05
+     - Run r06
    * - static drop on VDD
      - 3%
-     - 0.96% (6.7 mV), estimate
+     - 0.94% (6.6 mV), estimate
    * - static drop on VSS
      - 3%
-     - 0.99% (6.9 mV), estimate
+     - 0.96% (6.7 mV), estimate
    * - power at TT in the sustained workload at 770 MHz
      -
-     - 96.2 mW, 75.4 mW of it in the macros, estimate
+     - 95.7 mW, 75.4 mW of it in the macros, estimate
 
 9 Keep-outs
 ===========
