@@ -264,3 +264,13 @@ command's last lines::
 The scan shift simulation through all ten chains, the four-state simulation of the RTL and both netlists, the
 layout report and the clock-tree check passed again with the figures above, and ``make signoff`` ended without a
 failure. The base is frozen at this commit.
+
+Weaknesses seen in this run
+===========================
+
+- The post-route stage sources the SDC in mode ``shift`` for its second hold repair and then in mode ``flow``
+  again. Mode ``flow`` sets no case analysis, so ``scan_en`` and ``test_mode`` stayed at 1 for the rest of that
+  session: its ``rerouted`` line and ``5_3_paths.txt`` were timed with them held. No repair came after that
+  point, and the final stage and the sign-off command time each mode afresh. The stage belongs to the frozen
+  base and is left as it is; the ECO rounds remove the case analysis before they return to mode ``flow``.
+- Hold at FF is +3.3 ps, the least margin of any check, because every stage now repairs hold close to zero.
