@@ -10,7 +10,9 @@ SHELL       := /bin/bash
 DESIGN       ?= tudela_ir
 DESIGN_JSON  ?= design.json
 BUILD_DIR    ?= build/$(DESIGN)
+ECO_DIR      ?= build/$(DESIGN)_eco
 CONFIG       ?= signoff/$(DESIGN).toml
+ECO_CONFIG   ?= signoff/$(DESIGN)_eco.toml
 SDC          ?= constraints/$(DESIGN).sdc
 
 YOSYS        ?= yosys
@@ -20,12 +22,13 @@ SIGNOFF_JOBS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM     := $(FLOW_HOME)/platforms/asap7
 
-export FLOW_HOME BUILD_DIR DESIGN_JSON
+export FLOW_HOME BUILD_DIR ECO_DIR DESIGN_JSON
 
 RTL_FILES    := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export RTL_FILES
 
 B            := $(BUILD_DIR)
+E            := $(ECO_DIR)
 LOG          := $(B)/logs
 
 # =============================================================================
@@ -130,17 +133,51 @@ $(B)/6_final.sha: $(SETTINGS) flow/finish.tcl flow/gds.tcl $(SDC) $(B)/5_3_post_
 $(B)/6_final.odb: $(B)/6_final.sha
 	$(call run_stage,6_final,$(OR_RUN) flow/finish.tcl)
 
-$(B)/7_views.sha: $(SETTINGS) flow/views.tcl $(SDC) $(B)/6_final.odb FORCE
+$(B)/7_views.sha: $(SETTINGS) flow/views.tcl scripts/write_pin_order.tcl $(SDC) $(B)/6_final.odb FORCE
 	$(stamp)
 $(B)/7_views.done: $(B)/7_views.sha
 	$(call run_stage,7_views,$(OR_RUN) flow/views.tcl)
 	@touch $@
 
 # =============================================================================
+# ECO rounds at 800 MHz
+# =============================================================================
+
+# Rounds are numbered from 1 without a gap, and each starts from the one
+# before; the first starts from the base's final database
+ECO_ROUNDS    := $(shell ls eco/round_*.tcl 2>/dev/null | sed 's/.*round_\([0-9]*\)\.tcl/\1/' | sort -n)
+ECO_STARTS    := $(B)/6_final.odb $(foreach round,$(ECO_ROUNDS),$(E)/round_$(round).odb)
+ECO_FINAL     := $(E)/round_$(lastword $(ECO_ROUNDS))
+ECO_PERIOD_PS := 1250
+
+define run_eco_stage
+	@mkdir -p $(E)/logs
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(E)/logs/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(E)/logs/runtime.txt
+endef
+
+define eco_round
+$(E)/round_$(1).sha: $(SETTINGS) flow/incremental.tcl flow/extract.tcl flow/gds.tcl eco/round_$(1).tcl $(SDC) $(word $(1),$(ECO_STARTS)) $(B)/kit/unpacked FORCE
+	$$(stamp)
+$(E)/round_$(1).odb: $(E)/round_$(1).sha
+	$$(call run_eco_stage,round_$(1),$(OR_RUN) eco/round_$(1).tcl)
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+
+$(E)/7_views.sha: $(SETTINGS) flow/views.tcl scripts/write_pin_order.tcl $(SDC) $(ECO_FINAL).odb FORCE
+	$(stamp)
+$(E)/7_views.done: $(E)/7_views.sha
+	$(call run_eco_stage,7_views,VIEW_DB=$(ECO_FINAL).odb VIEW_GDS=$(ECO_FINAL).gds VIEW_DIR=$(E)/views \
+	    VIEW_PERIOD=$(ECO_PERIOD_PS) $(OR_RUN) flow/views.tcl)
+	@touch $@
+
+# =============================================================================
 # Targets
 # =============================================================================
 
-.PHONY: all synth floorplan scan pdn place-global place cts route post-route finish views
+.PHONY: all synth floorplan scan pdn place-global place cts route post-route finish eco views
 all: views
 synth:        $(B)/1_synth.v
 floorplan:    $(B)/2_1_floorplan.odb
@@ -152,7 +189,8 @@ cts:          $(B)/4_cts.odb
 route:        $(B)/5_route.odb
 post-route:   $(B)/5_3_post_route.odb
 finish:       $(B)/6_final.odb
-views:        $(B)/7_views.done
+eco:          $(ECO_FINAL).odb
+views:        $(B)/7_views.done $(E)/7_views.done
 
 # =============================================================================
 # Checks
@@ -164,7 +202,7 @@ PYTHON ?= python3
 
 .PHONY: test test-bench test-flow check-floorplan check-floorplan-bad signoff-early signoff clean
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad report-layout report-layout-bad checks-bad
-.PHONY: check-clock-tree check-clock-tree-bad
+.PHONY: check-clock-tree check-clock-tree-bad check-eco-size check-eco-size-bad check-frozen-shapes check-frozen-shapes-bad
 
 # Continuous integration: the bench, its coverage and mutants on the RTL, then the flow through global
 # placement with the early sign-off of its database, the floorplan and chain check and the
@@ -300,12 +338,54 @@ check-clock-tree-bad: $(FINAL_DB)
 	fi
 
 # =============================================================================
+# ECO checks of the project's own
+# =============================================================================
+
+# Cells that the ECO touched, at most 4% of the base's, and the macros and
+# supply shapes, which must equal the base's
+START_DB ?= $(B)/6_final.odb
+ECO_DB   ?= $(ECO_FINAL).odb
+
+check-eco-size: $(START_DB) $(ECO_DB)
+	START_DB=$(START_DB) FINAL_DB=$(ECO_DB) $(OR_RUN) scripts/check_eco_size.tcl
+
+check-frozen-shapes: $(START_DB) $(ECO_DB)
+	START_DB=$(START_DB) FINAL_DB=$(ECO_DB) $(OR_RUN) scripts/check_frozen_shapes.tcl
+
+# The base against a copy with 5% of its cells swapped in Vt, and against one
+# with a moved macro and a missing supply strap, must fail each check
+check-eco-size-bad: $(START_DB)
+	@mkdir -p $(B)/cases
+	PLACED_DB=$(START_DB) BAD_DB=$(B)/cases/eco_size_bad.odb $(OR_RUN) tests/cases/eco_size_bad.tcl
+	@status=0; START_DB=$(START_DB) FINAL_DB=$(B)/cases/eco_size_bad.odb $(OR_RUN) scripts/check_eco_size.tcl \
+	    > $(B)/cases/eco_size_bad.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check_eco_size passed the bad database"; exit 1; \
+	elif grep -q "^check_eco_size: [0-9]* misses" $(B)/cases/eco_size_bad.log; then \
+	    grep -E "^(MISS|cells_touched)" $(B)/cases/eco_size_bad.log; echo "check_eco_size failed the bad database, as it must"; \
+	else \
+	    tail -5 $(B)/cases/eco_size_bad.log; echo "check_eco_size stopped without a verdict"; exit 1; \
+	fi
+
+check-frozen-shapes-bad: $(START_DB)
+	@mkdir -p $(B)/cases
+	PLACED_DB=$(START_DB) BAD_DB=$(B)/cases/frozen_bad.odb $(OR_RUN) tests/cases/frozen_bad.tcl
+	@status=0; START_DB=$(START_DB) FINAL_DB=$(B)/cases/frozen_bad.odb $(OR_RUN) scripts/check_frozen_shapes.tcl \
+	    > $(B)/cases/frozen_bad.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check_frozen_shapes passed the bad database"; exit 1; \
+	elif grep -q "^check_frozen_shapes: [0-9]* misses" $(B)/cases/frozen_bad.log; then \
+	    grep -A1 "^MISS" $(B)/cases/frozen_bad.log; echo "check_frozen_shapes failed the bad database, as it must"; \
+	else \
+	    tail -5 $(B)/cases/frozen_bad.log; echo "check_frozen_shapes stopped without a verdict"; exit 1; \
+	fi
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 
-# The command, then the project's own scripts on the final netlist and layout;
+# The command, then the project's own scripts on the final netlist and layout,
+# first of the base and then of the ECO, whose every round has its own run;
 # every part runs, and the target fails if any does. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
+# writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: all
@@ -315,7 +395,17 @@ signoff: all
 	$(MAKE) check-xprop XPROP_NETLISTS="$(B)/1_synth.v $(B)/views/$(DESIGN).v" || failed="$$failed xprop"; \
 	$(MAKE) report-layout LAYOUT_DB=$(B)/6_final.odb LAYOUT_SPEF=$(B)/6_final.spef || failed="$$failed layout"; \
 	$(MAKE) check-clock-tree || failed="$$failed clock-tree"; \
+	for round in $(ECO_ROUNDS); do \
+	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) -D build_dir=$(E) -D base_dir=$(B) -D round=$$round \
+	        $(SIGNOFF_ARGS) || failed="$$failed eco-signoff-round-$$round"; \
+	done; \
+	$(MAKE) check-scan SCAN_NETLIST=$(E)/views/$(DESIGN).v CHECKS=$(E)/checks || failed="$$failed eco-scan"; \
+	$(MAKE) check-xprop XPROP_NETLISTS=$(E)/views/$(DESIGN).v CHECKS=$(E)/checks || failed="$$failed eco-xprop"; \
+	$(MAKE) report-layout LAYOUT_DB=$(ECO_FINAL).odb LAYOUT_SPEF=$(ECO_FINAL).spef || failed="$$failed eco-layout"; \
+	CLOCK_CHECK_DIR=$(E)/clock_check $(MAKE) check-clock-tree FINAL_DB=$(ECO_FINAL).odb || failed="$$failed eco-clock-tree"; \
+	$(MAKE) check-eco-size || failed="$$failed eco-size"; \
+	$(MAKE) check-frozen-shapes || failed="$$failed eco-frozen-shapes"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 clean:
-	rm -rf $(B)
+	rm -rf $(B) $(E)

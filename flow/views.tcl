@@ -6,8 +6,13 @@ source flow/settings.tcl
 suppress_message STA 1212
 set_thread_count $thread_count
 
-set view_dir  $build_dir/views
-set corners   {SS TT FF}
+# The base's final database by default; VIEW_DB, VIEW_GDS and VIEW_DIR give
+# another one, such as an ECO round, and VIEW_PERIOD its clk period in ps
+set view_db     [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/6_final.odb"}]
+set view_gds    [expr {[info exists ::env(VIEW_GDS)] ? $::env(VIEW_GDS) : "$build_dir/6_final.gds"}]
+set view_dir    [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
+set view_period [expr {[info exists ::env(VIEW_PERIOD)] ? $::env(VIEW_PERIOD) : ""}]
+set corners     {SS TT FF}
 file mkdir $view_dir
 
 # =============================================================================
@@ -19,7 +24,7 @@ file mkdir $view_dir
 # calls itself once for each corner with VIEW_CORNER set
 if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
-    read_db $build_dir/6_final.odb
+    read_db $view_db
     foreach vt $vt_tags {
         foreach lib [corner_libs $vt $corner] {
             read_liberty $lib
@@ -33,7 +38,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     rename ::set_driving_cell ::views_set_driving_cell
     proc ::set_driving_cell {args} {}
     set ::clock_tree_built 1
-    read_constraints func
+    read_constraints func $view_period
     rename ::set_driving_cell {}
     rename ::views_set_driving_cell ::set_driving_cell
 
@@ -46,8 +51,9 @@ if {[info exists ::env(VIEW_CORNER)]} {
 # Abstract, netlist, parasitics and constraints
 # =============================================================================
 
-read_db $build_dir/6_final.odb
+read_db $view_db
 set block [ord::get_db_block]
+file copy -force $view_gds $view_dir/$design_name.gds
 
 write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
 
@@ -79,21 +85,28 @@ read_liberty $macro_lib
 read_spef $view_dir/${design_name}_TT.spef
 set ::clock_tree_built 1
 foreach mode {func shift} {
-    read_constraints $mode
+    read_constraints $mode $view_period
     write_sdc -no_timestamp $view_dir/${design_name}_$mode.sdc
 }
+
+# =============================================================================
+# Pin order
+# =============================================================================
+
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+exec env PIN_DB=$view_db PIN_ORDER=$view_dir/$design_name.pins \
+    $openroad -no_init -no_splash -exit scripts/write_pin_order.tcl >@ stdout 2>@ stderr
 
 # =============================================================================
 # Liberty, one session a corner
 # =============================================================================
 
-set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 foreach corner $corners {
     exec env VIEW_CORNER=$corner $openroad -no_init -no_splash -exit flow/views.tcl >@ stdout 2>@ stderr
 }
 
 set missing {}
-foreach view [concat [list $design_name.lef $design_name.v] \
+foreach view [concat [list $design_name.gds $design_name.lef $design_name.v $design_name.pins] \
         [lmap corner $corners {format "%s_%s.lib" $design_name $corner}] \
         [lmap corner $corners {format "%s_%s.spef" $design_name $corner}] \
         [lmap mode {func shift} {format "%s_%s.sdc" $design_name $mode}]] {
