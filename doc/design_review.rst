@@ -89,7 +89,8 @@ Every finding is listed in the table below with its failing case, severity, fix 
      - run r01: no instance on a path under 50 ps at 770 MHz (WNS +62.8 ps, ideal clocks); run r05, routed: 212
        instances under 50 ps (setup +22.7 ps at 770 MHz, -26.0 ps at 800 MHz, SLVT share 0.1%); run r06, signed
        off at 770 MHz after post-route repair against 1,250 ps: 47 instances under 50 ps (setup +51.9 ps at
-       770 MHz, +3.2 ps at 800 MHz in the flow's report, SLVT share 0.2%)
+       770 MHz, +3.2 ps at 800 MHz in the flow's report, SLVT share 0.2%); ECO round 1 (run e01) closes it: 35
+       threshold swaps, 0.07% of the instances, setup +13.4 ps at 800 MHz, SLVT share 0.23%
    * - R2-1
      - A 17th descriptor for a full queue waited in the ingress register and lowered ``in_ready`` until that queue
        released a head, up to a frame duration of 1 ms, so every other queue lost its latency bound.

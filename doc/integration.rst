@@ -35,7 +35,9 @@ therefore in their netlist, Liberty, SPEF and SDC. The revisions are listed in t
 The ECO revision is made by timing ECO rounds on the routed base database. The rounds resize, swap, add or move
 cells and touch at most 4% of the instances in all, and each round is proved equivalent to the frozen RTL.
 
-The base is signed off at 770 MHz and frozen at commit 185594b (run r06, SIGNOFF PASS). Figures marked r06 in
+The base is signed off at 770 MHz and frozen at commit 185594b (run r06, SIGNOFF PASS). The ECO revision is
+signed off at 800 MHz after round 1 (run e01, SIGNOFF PASS in ``make signoff`` of commit cd18020), which swapped
+the threshold voltage of 35 cells and changed nothing else. Figures marked r06 in
 these notes come from that run. The pins, floorplan and power grid are those of the frozen base and are shared by
 both revisions.
 

@@ -18,13 +18,15 @@ the east side, whose M5 and M7 wires run from the north to the south edge.
 
 The 770 MHz base is **signed off**: `make signoff` of commit 185594b, in a fresh clone whose build folder was that
 of run r06, gave **SIGNOFF PASS** for `tudela_ir` (29 checks passed, lock and record among them), and every project
-check passed (`runs/r06_lean_base.rst`). The 800 MHz ECO is not signed off yet. Figures come from the sign-off
-command unless the table says otherwise.
+check passed (`runs/r06_lean_base.rst`). The 800 MHz revision is **signed off** as well: round 1 of the ECO on
+the frozen base gave **SIGNOFF PASS** for `tudela_ir_eco` in `make signoff` of commit cd18020 (run e01,
+`runs/e01_eco_round_1.rst`), and every project check passed on its netlist and layout. Figures come from the
+sign-off command unless the table says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Main clock, base | 770 MHz (1.2987 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +51.9 ps, TNS 0, modes func and shift | r06, 185594b |
-| Main clock, ECO | 800 MHz (1.25 ns) | +3.2 ps, TNS 0 in the flow's final report of the base; ECO rounds not yet signed off | r06, 185594b |
+| Main clock, ECO | 800 MHz (1.25 ns) at SS, 5% OCV | setup +13.4 ps, TNS 0, hold +3.3 ps at FF, modes func and shift (`tudela_ir_eco`) | e01, cd18020 |
 | Hold | at SS and FF, 8 ps uncertainty | +3.3 ps at FF, +16.1 ps at SS | r06, 185594b |
 | Slew, capacitance, fanout | cell library limits (320 ps slew) | no violation | r06, 185594b |
 | Size | about 48,000 cells, 48 to 64 queues | 46,354 cells synthesized, 51,373 routed (1,458 of them hold buffers), 64 queues | r06, 185594b |
@@ -37,7 +39,7 @@ command unless the table says otherwise.
 | Queue head to sorter stamp | at most 11 cycles | 10 cycles, 11 with a held event (RTL assertion in every bench run) | b01, 5e3c978 |
 | Enqueue rate | above 595.24 M descriptors/s | 710.71 M/s at 770 MHz (`workload`) | r06, 185594b |
 | Release rate | above 595.24 M descriptors/s | 676.83 M/s at 770 MHz (`workload`) | r06, 185594b |
-| ECO size | at most 4% of instances | rounds not yet run on the frozen base; 47 instances on paths under 50 ps at 770 MHz (project layout report) | r06, 185594b |
+| ECO size | at most 4% of instances, SLVT at most 28% | 35 cells resized (threshold swaps), none added, removed or moved: 0.07% of 51,373 (project ECO size check); SLVT 0.23% | e01, cd18020 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes, gate-level runs pass on both netlists, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants | r06, 185594b |
 
 ## Freeze
@@ -57,7 +59,10 @@ registers stay without clock gates, settled by measurement in `doc/plan.rst`, se
 (floorplan and chains, scan shift simulation, four-state simulation, layout report, clock-tree check) each fail on
 their bad input under `tests/cases/` (`make checks-bad`, `make check-clock-tree-bad`).
 
-Open (listed in `signoff/pending`): the 800 MHz ECO rounds, their sign-off and the ECO size.
+Also closed: the 800 MHz ECO (round 1, run e01), with its own sign-off configuration
+(`signoff/tudela_ir_eco.toml`), the ECO size and frozen-shape checks, and the views of both databases (`make
+views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order). Nothing is open:
+`signoff/pending` is empty.
 
 Run r06 closed the weaknesses of run r05. Scan chains are restitched by clock leaf after the tree, which cut the
 hold buffers from 11,388 to 1,458. Taking the double-spacing rule off the head-store entry trees, with the fewer
@@ -72,6 +77,14 @@ Known weaknesses:
   and the cause was not traced.
 - The base's hold margin at FF is small (+3.3 ps), since the post-route stage repairs to 2 ps on extracted
   parasitics.
+- The post-route stage of the frozen base leaves the case analysis of mode `shift` set after its second hold
+  repair, so its last report lines are timed with it (`runs/r06_lean_base.rst`). The ECO round removes it.
+- In ECO round 1 the nets of the 35 swapped cells had no wires left when the round destroyed them, and the cause
+  was not traced; the router routed them again to zero violations (`runs/e01_eco_round_1.rst`).
+- The layout report times both levels at 1.2987 ns; the 800 MHz slack comes from the sign-off command and the
+  round's own report.
+- Incremental detailed routing of the whole block needs about 24 GB, so no two can run side by side on a 47 GB
+  machine.
 
 ## Use
 
@@ -83,9 +96,12 @@ at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 |---|---|
 | `make test` | the test command that CI runs (`.ci/run`): the bench on the RTL through `signoff`, the flow through global placement, `signoff run --early` on its database and the floorplan check |
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement in `build/tudela_ir/` |
-| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks on the final netlist and layout (about 1.5 hours from a clean checkout; outside CI); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make eco` | the ECO rounds of `eco/` on the base's final database, in `build/tudela_ir_eco/` |
+| `make views` | the hand-off views of both databases in each build folder's `views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode, pin order |
+| `make signoff` | the base to GDS, the ECO rounds, the views, the sign-off command on both levels and the project's own checks on both final netlists and layouts (about 2 hours from a clean checkout; outside CI); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make checks-bad` | shows the floorplan, chain, scan, four-state and layout checks failing on their bad inputs |
 | `make check-clock-tree-bad` | shows the clock-tree check failing on the final layout against a 40 ps clock slew limit |
+| `make check-eco-size-bad`, `make check-frozen-shapes-bad` | show the ECO size and frozen-shape checks failing on copies of the base with 5% of its cells swapped, and with a moved macro and a missing strap |
 
 Each stage is rebuilt when the content of its inputs changes. `build/` holds every built file and is not
 committed.
@@ -99,8 +115,9 @@ committed.
 | `tb/` | the testbench and its reference model |
 | `constraints/` | the SDC of both modes |
 | `flow/` | the Yosys and OpenROAD scripts, one a stage, and their settings |
+| `eco/` | the ECO rounds, one OpenROAD script a round |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both levels, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table, the run records and layout pictures |
 | `tests/cases/` | test inputs that the project writes |
