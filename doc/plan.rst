@@ -558,3 +558,8 @@ listed below.
      - 47
    * - SLVT share of cells
      - 0.2%
+
+The 800 MHz revision is ECO round 1 on that database (run e01): 35 threshold swaps, 0.07% of the instances,
+setup +13.4 ps at 1.25 ns at SS and SLVT share 0.23%. ``make signoff`` of commit cd18020 gave SIGNOFF PASS for
+both levels, and both passed the release run of the sign-off command on that build. Release 1.0 is commit
+cd18020.

@@ -42,6 +42,12 @@ sign-off command unless the table says otherwise.
 | ECO size | at most 4% of instances, SLVT at most 28% | 35 cells resized (threshold swaps), none added, removed or moved: 0.07% of 51,373 (project ECO size check); SLVT 0.23% | e01, cd18020 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes, gate-level runs pass on both netlists, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants | r06, 185594b |
 
+## Release 1.0
+
+Release 1.0 is commit cd18020: both levels passed the sign-off command's release run (`--release`) on the build
+of its `make signoff` from a clean clone (`runs/rel1_release.rst`). It holds the 770 MHz base (`tudela_ir`,
+run r06) and the 800 MHz ECO revision (`tudela_ir_eco`, round 1, run e01).
+
 ## Freeze
 
 The RTL is frozen at commit 671aad8; its files (`rtl/`, `models/`, `design.json`) were last changed in commit
