@@ -5,8 +5,8 @@ It takes frame descriptors from the queue manager into 64 shaper queues (16 port
 head of every queue the time at which its eCPRI flow's token bucket lets it leave, keeps the heads in order of
 that time in a 64-cell systolic sorter, and releases the earliest head to the egress scheduler once the time of
 day reaches it. A 544-bit bus from the packet buffer passes through the block on its own clock. The block is one
-flat level, `tudela_ir`, of about 48,800 cells and twelve `fakeregfile_128x64` macros. It is to be signed off at
-770 MHz and then brought to 800 MHz by a timing ECO on the frozen routed database.
+flat level, `tudela_ir`, of 46,354 synthesized cells (51,373 routed) and twelve `fakeregfile_128x64` macros. It is
+signed off at 770 MHz and brought to 800 MHz by a timing ECO on the frozen routed database (`tudela_ir_eco`).
 
 ![Routed layout, run r06](runs/r06_final.png)
 
