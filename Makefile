@@ -108,12 +108,12 @@ $(B)/3_1_place_global.sha: $(SETTINGS) flow/place_global.tcl flow/scan_stitch.tc
 $(B)/3_1_place_global.odb: $(B)/3_1_place_global.sha
 	$(call run_stage,3_1_place_global,$(OR_RUN) flow/place_global.tcl)
 
-$(B)/3_place.sha: $(SETTINGS) flow/place.tcl flow/picture.py $(SDC) $(B)/3_1_place_global.odb FORCE
+$(B)/3_place.sha: $(SETTINGS) flow/place.tcl flow/mirror.tcl flow/picture.py $(SDC) $(B)/3_1_place_global.odb FORCE
 	$(stamp)
 $(B)/3_place.odb: $(B)/3_place.sha
 	$(call run_stage,3_place,$(OR_RUN) flow/place.tcl)
 
-$(B)/4_cts.sha: $(SETTINGS) flow/cts.tcl flow/scan_restitch.tcl $(SDC) $(B)/3_place.odb FORCE
+$(B)/4_cts.sha: $(SETTINGS) flow/cts.tcl flow/mirror.tcl flow/scan_restitch.tcl $(SDC) $(B)/3_place.odb FORCE
 	$(stamp)
 $(B)/4_cts.odb: $(B)/4_cts.sha
 	$(call run_stage,4_cts,$(OR_RUN) flow/cts.tcl)
@@ -273,14 +273,16 @@ check-xprop: $(XPROP_NETLISTS) $(B)/kit/unpacked
 	done
 
 # Utilization of the core and its regions, SLVT share, bus pin order and chains,
-# then slack and the instances within 50 ps at the sign-off period
-LAYOUT_DB   ?= $(PLACED)
-LAYOUT_SPEF ?=
+# then slack and the instances within 50 ps at the level's period (LAYOUT_PERIOD
+# in ps; the base's sign-off period without it)
+LAYOUT_DB     ?= $(PLACED)
+LAYOUT_SPEF   ?=
+LAYOUT_PERIOD ?=
 
 report-layout: $(LAYOUT_DB)
 	@status=0; \
 	PLACED_DB=$(LAYOUT_DB) $(OR_RUN) scripts/check_floorplan.tcl || status=1; \
-	PLACED_DB=$(LAYOUT_DB) SPEF=$(LAYOUT_SPEF) $(OR_RUN) scripts/report_layout.tcl || status=1; \
+	PLACED_DB=$(LAYOUT_DB) SPEF=$(LAYOUT_SPEF) LAYOUT_PERIOD=$(LAYOUT_PERIOD) $(OR_RUN) scripts/report_layout.tcl || status=1; \
 	exit $$status
 
 # Each check must fail on its bad input under tests/cases, and fail as a check
@@ -401,7 +403,8 @@ signoff: all
 	done; \
 	$(MAKE) check-scan SCAN_NETLIST=$(E)/views/$(DESIGN).v CHECKS=$(E)/checks || failed="$$failed eco-scan"; \
 	$(MAKE) check-xprop XPROP_NETLISTS=$(E)/views/$(DESIGN).v CHECKS=$(E)/checks || failed="$$failed eco-xprop"; \
-	$(MAKE) report-layout LAYOUT_DB=$(ECO_FINAL).odb LAYOUT_SPEF=$(ECO_FINAL).spef || failed="$$failed eco-layout"; \
+	$(MAKE) report-layout LAYOUT_DB=$(ECO_FINAL).odb LAYOUT_SPEF=$(ECO_FINAL).spef LAYOUT_PERIOD=$(ECO_PERIOD_PS) \
+	    || failed="$$failed eco-layout"; \
 	CLOCK_CHECK_DIR=$(E)/clock_check $(MAKE) check-clock-tree FINAL_DB=$(ECO_FINAL).odb || failed="$$failed eco-clock-tree"; \
 	$(MAKE) check-eco-size || failed="$$failed eco-size"; \
 	$(MAKE) check-frozen-shapes || failed="$$failed eco-frozen-shapes"; \

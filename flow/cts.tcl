@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/mirror.tcl
 suppress_message STA 1212
 
 # The kit's SIMPLE_RVT FF view is a later release with arcs that its SS view
@@ -293,7 +294,7 @@ set after_hold [slack_line "hold repair"]
 puts $after_hold
 
 detailed_placement
-optimize_mirroring
+mirror_cells $block
 check_placement -verbose
 estimate_parasitics -placement
 
