@@ -21,7 +21,16 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
-read_constraints func $signoff_period_ps
+# The period is the level's own: LAYOUT_PERIOD in ps, the base's sign-off
+# period without it
+set period_ps [expr {[info exists ::env(LAYOUT_PERIOD)] && $::env(LAYOUT_PERIOD) ne "" ?
+                     $::env(LAYOUT_PERIOD) : $signoff_period_ps}]
+
+# Parasitics come before the SDC, as in the sign-off command: the port
+# budgets take as reference pin the register nearest the mean clock arrival,
+# measured when the SDC is read. Read before the parasitics, the arrivals were
+# those of unloaded wires, another register was taken, and the input paths of
+# run r06 read 8.2 ps less slack than the command's.
 source $platform_dir/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     if {![file exists $::env(SPEF)]} {
@@ -33,6 +42,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
+read_constraints func $period_ps
 
 # =============================================================================
 # Figures
@@ -46,7 +56,7 @@ set lines {}
 lappend lines [format "database           %s" [file tail $::env(PLACED_DB)]]
 lappend lines [format "parasitics         %s" $parasitics]
 lappend lines [format "clocks             %s" [expr {$::clock_tree_built ? "propagated" : "ideal"}]]
-lappend lines [format "period_ps          %s" $signoff_period_ps]
+lappend lines [format "period_ps          %s" $period_ps]
 lappend lines [format "wns_ps             %s" [ps [sta::worst_slack_cmd max]]]
 lappend lines [format "tns_ps             %s" [ps [sta::total_negative_slack_cmd max]]]
 lappend lines [format "instances_under_%dps %d" $slack_report_ps [near_critical_instances $slack_report_ps]]
