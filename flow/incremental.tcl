@@ -195,6 +195,22 @@ proc destroy_wires {nets} {
 proc reroute_changes {block snapshot log_prefix} {
     set nets [changed_nets $block $snapshot]
     puts "rerouting [llength $nets] nets, [destroy_wires $nets] of them had wires"
+    # repair_timing takes the wires off the nets of each cell that it changes
+    # or tries and undoes (ECO round 1 of run e01: 102 nets, all of them among
+    # the changed cells' nets); a net of two pins or more left without wires
+    # outside that list would not be routed again
+    set listed [dict create]
+    foreach net $nets {
+        dict set listed [$net getName] 1
+    }
+    set bare {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $listed [$net getName]]} continue
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend bare [$net getName]
+        }
+    }
+    puts "nets of two pins or more without wires outside the rerouted nets: [llength $bare] [lrange $bare 0 9]"
     global_route -end_incremental -congestion_report_file ${log_prefix}_congestion.rpt -verbose
 
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
