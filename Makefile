@@ -11,8 +11,10 @@ DESIGN       ?= tudela_ir
 DESIGN_JSON  ?= design.json
 BUILD_DIR    ?= build/$(DESIGN)
 ECO_DIR      ?= build/$(DESIGN)_eco
+G833_DIR     ?= build/$(DESIGN)_g833
 CONFIG       ?= signoff/$(DESIGN).toml
 ECO_CONFIG   ?= signoff/$(DESIGN)_eco.toml
+G833_CONFIG  ?= signoff/$(DESIGN)_g833.toml
 SDC          ?= constraints/$(DESIGN).sdc
 
 YOSYS        ?= yosys
@@ -22,13 +24,14 @@ SIGNOFF_JOBS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM     := $(FLOW_HOME)/platforms/asap7
 
-export FLOW_HOME BUILD_DIR ECO_DIR DESIGN_JSON
+export FLOW_HOME BUILD_DIR ECO_DIR G833_DIR DESIGN_JSON
 
 RTL_FILES    := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export RTL_FILES
 
 B            := $(BUILD_DIR)
 E            := $(ECO_DIR)
+G            := $(G833_DIR)
 LOG          := $(B)/logs
 
 # =============================================================================
@@ -108,22 +111,22 @@ $(B)/3_1_place_global.sha: $(SETTINGS) flow/place_global.tcl flow/scan_stitch.tc
 $(B)/3_1_place_global.odb: $(B)/3_1_place_global.sha
 	$(call run_stage,3_1_place_global,$(OR_RUN) flow/place_global.tcl)
 
-$(B)/3_place.sha: $(SETTINGS) flow/place.tcl flow/mirror.tcl flow/picture.py $(SDC) $(B)/3_1_place_global.odb FORCE
+$(B)/3_place.sha: $(SETTINGS) flow/place.tcl flow/mirror.tcl flow/pins.tcl flow/picture.py $(SDC) $(B)/3_1_place_global.odb FORCE
 	$(stamp)
 $(B)/3_place.odb: $(B)/3_place.sha
 	$(call run_stage,3_place,$(OR_RUN) flow/place.tcl)
 
-$(B)/4_cts.sha: $(SETTINGS) flow/cts.tcl flow/mirror.tcl flow/scan_restitch.tcl $(SDC) $(B)/3_place.odb FORCE
+$(B)/4_cts.sha: $(SETTINGS) flow/cts.tcl flow/mirror.tcl flow/pins.tcl flow/scan_restitch.tcl $(SDC) $(B)/3_place.odb FORCE
 	$(stamp)
 $(B)/4_cts.odb: $(B)/4_cts.sha
 	$(call run_stage,4_cts,$(OR_RUN) flow/cts.tcl)
 
-$(B)/5_route.sha: $(SETTINGS) flow/route.tcl $(SDC) $(B)/4_cts.odb FORCE
+$(B)/5_route.sha: $(SETTINGS) flow/route.tcl flow/pins.tcl $(SDC) $(B)/4_cts.odb FORCE
 	$(stamp)
 $(B)/5_route.odb: $(B)/5_route.sha
 	$(call run_stage,5_route,$(OR_RUN) flow/route.tcl)
 
-$(B)/5_3_post_route.sha: $(SETTINGS) flow/post_route.tcl flow/incremental.tcl flow/extract.tcl $(SDC) $(B)/5_route.odb FORCE
+$(B)/5_3_post_route.sha: $(SETTINGS) flow/post_route.tcl flow/incremental.tcl flow/pins.tcl flow/extract.tcl $(SDC) $(B)/5_route.odb FORCE
 	$(stamp)
 $(B)/5_3_post_route.odb: $(B)/5_3_post_route.sha
 	$(call run_stage,5_3_post_route,$(OR_RUN) flow/post_route.tcl)
@@ -159,7 +162,7 @@ define run_eco_stage
 endef
 
 define eco_round
-$(E)/round_$(1).sha: $(SETTINGS) flow/incremental.tcl flow/extract.tcl flow/gds.tcl eco/round_$(1).tcl $(SDC) $(word $(1),$(ECO_STARTS)) $(B)/kit/unpacked FORCE
+$(E)/round_$(1).sha: $(SETTINGS) flow/incremental.tcl flow/pins.tcl flow/extract.tcl flow/gds.tcl eco/round_$(1).tcl $(SDC) $(word $(1),$(ECO_STARTS)) $(B)/kit/unpacked FORCE
 	$$(stamp)
 $(E)/round_$(1).odb: $(E)/round_$(1).sha
 	$$(call run_eco_stage,round_$(1),$(OR_RUN) eco/round_$(1).tcl)
@@ -174,10 +177,46 @@ $(E)/7_views.done: $(E)/7_views.sha
 	@touch $@
 
 # =============================================================================
+# Rounds of the 833 MHz grade
+# =============================================================================
+
+# The grade's rounds continue the numbering of the 800 MHz ECO from 2: the
+# first starts from ECO round 1, each later one from the grade's round before.
+# The 800 MHz revision keeps round 1 as its final database.
+G833_ROUNDS    := $(shell ls eco/g833_round_*.tcl 2>/dev/null | sed 's/.*round_\([0-9]*\)\.tcl/\1/' | sort -n)
+G833_FINAL     := $(G)/round_$(lastword $(G833_ROUNDS))
+G833_PERIOD_PS := 1200
+
+define g833_round
+$(G)/round_$(1).sha: $(SETTINGS) flow/incremental.tcl flow/pins.tcl flow/extract.tcl flow/gds.tcl eco/g833_swaps.tcl \
+        eco/g833_round_$(1).tcl $(SDC) $(if $(filter $(1),$(firstword $(G833_ROUNDS))),$(E)/round_1.odb,$(G)/round_$(shell expr $(1) - 1).odb) \
+        $(B)/kit/unpacked FORCE
+	$$(stamp)
+$(G)/round_$(1).odb: $(G)/round_$(1).sha
+	$$(call run_g833_stage,round_$(1),$(OR_RUN) eco/g833_round_$(1).tcl)
+endef
+
+define run_g833_stage
+	@mkdir -p $(G)/logs
+	@echo "== g833 $(1)"
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(G)/logs/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(G)/logs/runtime.txt
+endef
+$(foreach round,$(G833_ROUNDS),$(eval $(call g833_round,$(round))))
+
+$(G)/7_views.sha: $(SETTINGS) flow/views.tcl scripts/write_pin_order.tcl $(SDC) $(G833_FINAL).odb FORCE
+	$(stamp)
+$(G)/7_views.done: $(G)/7_views.sha
+	$(call run_g833_stage,7_views,VIEW_DB=$(G833_FINAL).odb VIEW_GDS=$(G833_FINAL).gds VIEW_DIR=$(G)/views \
+	    VIEW_PERIOD=$(G833_PERIOD_PS) $(OR_RUN) flow/views.tcl)
+	@touch $@
+
+# =============================================================================
 # Targets
 # =============================================================================
 
-.PHONY: all synth floorplan scan pdn place-global place cts route post-route finish eco views
+.PHONY: all synth floorplan scan pdn place-global place cts route post-route finish eco g833 views
 all: views
 synth:        $(B)/1_synth.v
 floorplan:    $(B)/2_1_floorplan.odb
@@ -189,8 +228,9 @@ cts:          $(B)/4_cts.odb
 route:        $(B)/5_route.odb
 post-route:   $(B)/5_3_post_route.odb
 finish:       $(B)/6_final.odb
-eco:          $(ECO_FINAL).odb
-views:        $(B)/7_views.done $(E)/7_views.done
+eco:          $(ECO_FINAL).odb $(G833_FINAL).odb
+g833:         $(G833_FINAL).odb
+views:        $(B)/7_views.done $(E)/7_views.done $(G)/7_views.done
 
 # =============================================================================
 # Checks
@@ -385,8 +425,9 @@ check-frozen-shapes-bad: $(START_DB)
 # =============================================================================
 
 # The command, then the project's own scripts on the final netlist and layout,
-# first of the base and then of the ECO, whose every round has its own run;
-# every part runs, and the target fails if any does. SIGNOFF_ARGS=--record
+# first of the base, then of the 800 MHz ECO and of the 833 MHz grade, whose
+# every round has its own run; every part runs, and the target fails if any
+# does. SIGNOFF_ARGS=--record
 # writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -408,7 +449,18 @@ signoff: all
 	CLOCK_CHECK_DIR=$(E)/clock_check $(MAKE) check-clock-tree FINAL_DB=$(ECO_FINAL).odb || failed="$$failed eco-clock-tree"; \
 	$(MAKE) check-eco-size || failed="$$failed eco-size"; \
 	$(MAKE) check-frozen-shapes || failed="$$failed eco-frozen-shapes"; \
+	for round in $(G833_ROUNDS); do \
+	    $(SIGNOFF) run $(G833_CONFIG) -j $(SIGNOFF_JOBS) -D build_dir=$(G) -D base_dir=$(B) -D round=$$round \
+	        $(SIGNOFF_ARGS) || failed="$$failed g833-signoff-round-$$round"; \
+	done; \
+	$(MAKE) check-scan SCAN_NETLIST=$(G)/views/$(DESIGN).v CHECKS=$(G)/checks || failed="$$failed g833-scan"; \
+	$(MAKE) check-xprop XPROP_NETLISTS=$(G)/views/$(DESIGN).v CHECKS=$(G)/checks || failed="$$failed g833-xprop"; \
+	$(MAKE) report-layout LAYOUT_DB=$(G833_FINAL).odb LAYOUT_SPEF=$(G833_FINAL).spef LAYOUT_PERIOD=$(G833_PERIOD_PS) \
+	    || failed="$$failed g833-layout"; \
+	CLOCK_CHECK_DIR=$(G)/clock_check $(MAKE) check-clock-tree FINAL_DB=$(G833_FINAL).odb || failed="$$failed g833-clock-tree"; \
+	$(MAKE) check-eco-size ECO_DB=$(G833_FINAL).odb || failed="$$failed g833-eco-size"; \
+	$(MAKE) check-frozen-shapes ECO_DB=$(G833_FINAL).odb || failed="$$failed g833-frozen-shapes"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 clean:
-	rm -rf $(B) $(E)
+	rm -rf $(B) $(E) $(G)

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/mirror.tcl
+source flow/pins.tcl
 suppress_message STA 1212
 
 # The kit's SIMPLE_RVT FF view is a later release with arcs that its SS view
@@ -240,6 +241,7 @@ foreach {read_pin write_pin} $macro_clock_pins {
     incr hung
 }
 
+order_pins $block
 detailed_placement
 check_placement -verbose
 
@@ -293,6 +295,7 @@ repair_timing -hold -hold_margin $hold_margin_ps -verbose
 set after_hold [slack_line "hold repair"]
 puts $after_hold
 
+order_pins $block
 detailed_placement
 mirror_cells $block
 check_placement -verbose

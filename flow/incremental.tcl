@@ -7,6 +7,8 @@
 # only new, resized and moved cells are legalized, and only their nets lose
 # their wires and are routed again.
 
+source flow/pins.tcl
+
 # Slow and fast corners, the macro's only view in both
 proc read_corners {} {
     define_corners SS FF
@@ -138,6 +140,7 @@ proc place_changed {block snapshot} {
             lappend locked $inst
         }
     }
+    order_pins $block
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -195,6 +198,7 @@ proc destroy_wires {nets} {
 proc reroute_changes {block snapshot log_prefix} {
     set nets [changed_nets $block $snapshot]
     puts "rerouting [llength $nets] nets, [destroy_wires $nets] of them had wires"
+    order_pins $block
     # repair_timing takes the wires off the nets of each cell that it changes
     # or tries and undoes (ECO round 1 of run e01: 102 nets, all of them among
     # the changed cells' nets); a net of two pins or more left without wires

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/mirror.tcl
+source flow/pins.tcl
 suppress_message STA 1212
 open_stage $build_dir/3_1_place_global.odb
 set block [ord::get_db_block]
@@ -25,6 +26,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints $flow_mode $target_period_ps
 
+order_pins $block
 detailed_placement
 mirror_cells $block
 estimate_parasitics -placement
@@ -35,6 +37,7 @@ estimate_parasitics -placement
 
 # Sizing, buffering and LVT swaps only: SLVT is left for the repair after the tree
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 -skip_last_gasp
+order_pins $block
 detailed_placement
 mirror_cells $block
 check_placement -verbose

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/pins.tcl
 suppress_message STA 1212
 
 # The kit's SIMPLE_RVT FF view is a later release with arcs that its SS view
@@ -99,6 +100,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+order_pins $block
 detailed_placement
 check_placement -verbose
 
