@@ -228,9 +228,13 @@ cts:          $(B)/4_cts.odb
 route:        $(B)/5_route.odb
 post-route:   $(B)/5_3_post_route.odb
 finish:       $(B)/6_final.odb
-eco:          $(ECO_FINAL).odb $(G833_FINAL).odb
+eco:          $(ECO_FINAL).odb
+views:        $(B)/7_views.done $(E)/7_views.done
+
+# The 833 MHz grade is not yet part of all, views and signoff
+.PHONY: g833 g833-views signoff-g833
 g833:         $(G833_FINAL).odb
-views:        $(B)/7_views.done $(E)/7_views.done $(G)/7_views.done
+g833-views:   $(G)/7_views.done
 
 # =============================================================================
 # Checks
@@ -425,9 +429,8 @@ check-frozen-shapes-bad: $(START_DB)
 # =============================================================================
 
 # The command, then the project's own scripts on the final netlist and layout,
-# first of the base, then of the 800 MHz ECO and of the 833 MHz grade, whose
-# every round has its own run; every part runs, and the target fails if any
-# does. SIGNOFF_ARGS=--record
+# first of the base and then of the 800 MHz ECO, whose every round has its own
+# run; every part runs, and the target fails if any does. SIGNOFF_ARGS=--record
 # writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -449,6 +452,12 @@ signoff: all
 	CLOCK_CHECK_DIR=$(E)/clock_check $(MAKE) check-clock-tree FINAL_DB=$(ECO_FINAL).odb || failed="$$failed eco-clock-tree"; \
 	$(MAKE) check-eco-size || failed="$$failed eco-size"; \
 	$(MAKE) check-frozen-shapes || failed="$$failed eco-frozen-shapes"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
+# The 833 MHz grade: its rounds, views, the command on each round and the
+# project's own scripts on its final netlist and layout
+signoff-g833: $(G)/7_views.done
+	@failed=""; \
 	for round in $(G833_ROUNDS); do \
 	    $(SIGNOFF) run $(G833_CONFIG) -j $(SIGNOFF_JOBS) -D build_dir=$(G) -D base_dir=$(B) -D round=$$round \
 	        $(SIGNOFF_ARGS) || failed="$$failed g833-signoff-round-$$round"; \
@@ -460,7 +469,7 @@ signoff: all
 	CLOCK_CHECK_DIR=$(G)/clock_check $(MAKE) check-clock-tree FINAL_DB=$(G833_FINAL).odb || failed="$$failed g833-clock-tree"; \
 	$(MAKE) check-eco-size ECO_DB=$(G833_FINAL).odb || failed="$$failed g833-eco-size"; \
 	$(MAKE) check-frozen-shapes ECO_DB=$(G833_FINAL).odb || failed="$$failed g833-frozen-shapes"; \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff-g833 failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(B) $(E) $(G)

@@ -20,7 +20,7 @@ set eco_report $eco_dir/reports/round_$round
 set threads    $route_thread_count
 file mkdir $eco_dir/reports
 
-set_thread_count $threads
+set_stage_threads $threads
 extract_in_child $start_db $eco_dir/round_${round}_start.spef
 read_db $start_db
 set block [ord::get_db_block]

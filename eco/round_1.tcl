@@ -17,7 +17,7 @@ set eco_report $eco_dir/reports/round_$round
 set threads    [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $route_thread_count}]
 file mkdir $eco_dir/reports
 
-set_thread_count $threads
+set_stage_threads $threads
 extract_in_child $build_dir/6_final.odb $eco_dir/round_${round}_start.spef
 read_db $build_dir/6_final.odb
 set block [ord::get_db_block]

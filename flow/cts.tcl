@@ -11,7 +11,7 @@ suppress_message STA 1212
 # lacks (XOR, XNOR, HA); the slow view's arcs are the ones timed together
 suppress_message STA 1111
 
-set_thread_count $thread_count
+set_stage_threads $thread_count
 read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 

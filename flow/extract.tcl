@@ -5,7 +5,7 @@
 # EXTRACT_DB=ODB EXTRACT_SPEF=SPEF openroad -no_init -exit flow/extract.tcl
 
 source flow/settings.tcl
-set_thread_count $thread_count
+set_stage_threads $thread_count
 read_db $::env(EXTRACT_DB)
 
 define_process_corner -ext_model_index 0 X

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 suppress_message STA 1212
 suppress_message PPL 70
-set_thread_count $thread_count
+set_stage_threads $thread_count
 
 # =============================================================================
 # Netlist and constraints

@@ -10,7 +10,7 @@ suppress_message STA 1212
 # lacks (XOR, XNOR, HA); the slow view's arcs are the ones timed together
 suppress_message STA 1111
 
-set_thread_count $route_thread_count
+set_stage_threads $route_thread_count
 extract_in_child $build_dir/5_route.odb $build_dir/5_3_routed.spef
 read_db $build_dir/5_route.odb
 set block [ord::get_db_block]

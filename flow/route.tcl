@@ -10,7 +10,7 @@ suppress_message STA 1212
 # lacks (XOR, XNOR, HA); the slow view's arcs are the ones timed together
 suppress_message STA 1111
 
-set_thread_count $route_thread_count
+set_stage_threads $route_thread_count
 read_db $build_dir/4_cts.odb
 set block [ord::get_db_block]
 

@@ -184,8 +184,18 @@ proc read_kit_liberty {} {
     read_liberty $::macro_lib
 }
 
+# Threads of a stage: the count given for the placer, router and extractor,
+# one for the timer. With the timer on 8 threads, two tree-stage runs from one
+# database created the same repair buffers in another order, so that they
+# took other database slots, and global routing then differed; four runs with
+# the timer on one thread gave byte-equal databases (run r07).
+proc set_stage_threads {count} {
+    set_thread_count $count
+    sta::set_thread_count 1
+}
+
 proc open_stage {odb} {
-    set_thread_count $::thread_count
+    set_stage_threads $::thread_count
     read_db $odb
     read_kit_liberty
 }

@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 suppress_message STA 1212
-set_thread_count $thread_count
+set_stage_threads $thread_count
 
 # The base's final database by default; VIEW_DB, VIEW_GDS and VIEW_DIR give
 # another one, such as an ECO round, and VIEW_PERIOD its clk period in ps
