@@ -2,32 +2,32 @@ name,figure,value
 tudela_ir,bench_cycles,4984
 tudela_ir,bench_enqueue_mfps,710.71
 tudela_ir,bench_release_mfps,676.83
-tudela_ir,cell_area_um2,8404.74
+tudela_ir,cell_area_um2,8408.77
 tudela_ir,core_area_um2,23185.4
 tudela_ir,die_area_um2,24547.1
 tudela_ir,excepted_endpoints,3404
 tudela_ir,exceptions,11
-tudela_ir,hold_slack_ns,0.003274
+tudela_ir,hold_slack_ns,0.002154
 tudela_ir,max_delays_ns,12.2987
 tudela_ir,period_ns,1.2987
-tudela_ir,power_mw,95.717
-tudela_ir,setup_slack_ns,0.051909
+tudela_ir,power_mw,95.7493
+tudela_ir,setup_slack_ns,0.038656
 tudela_ir,synth_cells,46354
 tudela_ir,timed_endpoints,44623
-tudela_ir,wire_length_um,523072
+tudela_ir,wire_length_um,522568
 tudela_ir_eco,bench_cycles,4984
 tudela_ir_eco,bench_enqueue_mfps,710.71
 tudela_ir_eco,bench_release_mfps,676.83
-tudela_ir_eco,cell_area_um2,8404.74
+tudela_ir_eco,cell_area_um2,8409.09
 tudela_ir_eco,core_area_um2,23185.4
 tudela_ir_eco,die_area_um2,24547.1
 tudela_ir_eco,excepted_endpoints,3404
 tudela_ir_eco,exceptions,11
-tudela_ir_eco,hold_slack_ns,0.003275
+tudela_ir_eco,hold_slack_ns,0.002415
 tudela_ir_eco,max_delays_ns,12.25
 tudela_ir_eco,period_ns,1.25
-tudela_ir_eco,power_mw,98.1823
-tudela_ir_eco,setup_slack_ns,0.013428
+tudela_ir_eco,power_mw,98.2157
+tudela_ir_eco,setup_slack_ns,0.010317
 tudela_ir_eco,synth_cells,46354
 tudela_ir_eco,timed_endpoints,44623
-tudela_ir_eco,wire_length_um,523063
+tudela_ir_eco,wire_length_um,522563
