@@ -72,7 +72,8 @@ Every finding is listed in the table below with its failing case, severity, fix 
        channels are 10 um, and the outline is sized from the cell area after the clock tree and hold repair.
      - run r01: row density 0.58 in the band, 0.54 in the logic channel, no global route overflow; run r06,
        routed and signed off: utilization 51.4% with the tree and repair, rows 0.615 in the band and 0.551 in the
-       logic channel, no overflow, detailed routing clean in 23 minutes
+       logic channel, no overflow, detailed routing clean in 23 minutes; run r07: utilization 51.4%, rows 0.615 and
+       0.552, no overflow, detailed routing clean
    * - DR-8
      - The second multiply stage reduced 15 rows, added 47 bits and subtracted the burst, about 1,480 ps at SS
        against a period of 1,250 ps.
@@ -90,7 +91,10 @@ Every finding is listed in the table below with its failing case, severity, fix 
        instances under 50 ps (setup +22.7 ps at 770 MHz, -26.0 ps at 800 MHz, SLVT share 0.1%); run r06, signed
        off at 770 MHz after post-route repair against 1,250 ps: 47 instances under 50 ps (setup +51.9 ps at
        770 MHz, +3.2 ps at 800 MHz in the flow's report, SLVT share 0.2%); ECO round 1 (run e01) closes it: 35
-       threshold swaps, 0.07% of the instances, setup +13.4 ps at 800 MHz, SLVT share 0.23%
+       threshold swaps, 0.07% of the instances, setup +13.4 ps at 800 MHz, SLVT share 0.23%; run r07, the base of
+       release 1.0.1 from an empty build folder: 66 instances under 50 ps (setup +38.7 ps at 770 MHz, -10.0 ps at
+       800 MHz in the flow's report), closed by ECO round 1 (run e02) with 29 swaps and one buffer, 0.06% of the
+       instances, setup +10.3 ps at 800 MHz, SLVT share 0.22%
    * - R2-1
      - A 17th descriptor for a full queue waited in the ingress register and lowered ``in_ready`` until that queue
        released a head, up to a frame duration of 1 ms, so every other queue lost its latency bound.

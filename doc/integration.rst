@@ -35,11 +35,15 @@ therefore in their netlist, Liberty, SPEF and SDC. The revisions are listed in t
 The ECO revision is made by timing ECO rounds on the routed base database. The rounds resize, swap, add or move
 cells and touch at most 4% of the instances in all, and each round is proved equivalent to the frozen RTL.
 
-The base is signed off at 770 MHz and frozen at commit 185594b (run r06, SIGNOFF PASS). The ECO revision is
-signed off at 800 MHz after round 1 (run e01, SIGNOFF PASS in ``make signoff`` of commit cd18020), which swapped
-the threshold voltage of 35 cells and changed nothing else. Figures marked r06 in
-these notes come from that run. The pins, floorplan and power grid are those of the frozen base and are shared by
-both revisions.
+The base is signed off at 770 MHz and frozen at commit 4420dd3 (run r07), and the ECO revision is signed off at
+800 MHz after round 1 (run e02), which swapped the threshold voltage of 29 cells, added one buffer and changed
+nothing else. Both gave SIGNOFF PASS in one ``make signoff`` of commit 4420dd3 in a fresh clone with an empty build
+folder. Release 1.0.1 is commit 71e5272, which adds only the renewed sign-off record to 4420dd3. Every figure in
+these notes comes from that build: figures marked r07 from its base, e02 from its ECO revision. Release 1.0.1
+replaces release 1.0 (commit cd18020, runs r06 and e01), whose databases a clean build did not give again; its
+views must not be mixed with those of 1.0.1. A third revision at 833 MHz (``tudela_ir_g833``, 1.2 ns) is planned
+and not signed off. The pins, floorplan and power grid are those of the frozen base and are shared by both
+revisions.
 
 2 Pins
 ======
@@ -100,22 +104,22 @@ Liberty view of each revision also gives.
    * - Clock
      - Frequency
      - Edge
-     - Insertion delay SS, TT, FF (r06)
+     - Insertion delay SS, TT, FF (r07)
      - Serves
    * - ``clk``
      - 770 MHz, 800 MHz on the ECO revision
      - west
-     - 251.3, 188.4, 155.0 ps
+     - 253.9, 190.8, 157.1 ps
      - regulator, ``tod``, queue manager and egress scheduler ports
    * - ``bus_clk``
      - 1.0 GHz
      - north
-     - 130.9, 98.6, 80.9 ps
+     - 132.4, 99.5, 81.5 ps
      - the two through-bus stages
    * - ``cfg_clk``
      - 100 MHz
      - west
-     - 63.2, 46.3, 37.1 ps
+     - 61.6, 45.2, 36.3 ps
      - the control port
 
 Each clock has its own active-low reset pin (``rst_n``, ``bus_rst_n``, ``cfg_rst_n``). A reset pin may be asserted
@@ -182,7 +186,7 @@ a correct system, and DROP_COUNT reads 0 while the queue manager keeps to its cr
 Each interface leaves the outside logic the share of its clock period in the table below, as input delay for an
 input and as output delay for an output. The delays count from the mean arrival of the block's own clock at its
 registers, so the chip's clock tree must balance the logic outside against the block's insertion delay (section 3).
-The skew between the port registers of one clock was at most 18.3 ps at SS in r06.
+The skew between the port registers of one clock was at most 20.1 ps at SS in r07.
 
 .. list-table::
    :header-rows: 1
@@ -245,13 +249,10 @@ in the table below with the power of the workload.
 
    * - Figure
      - Limit
-     - Run r06
-   * - static drop on VDD
+     - Run r07
+   * - static drop, worse rail
      - 3%
-     - 0.94% (6.6 mV), estimate
-   * - static drop on VSS
-     - 3%
-     - 0.96% (6.7 mV), estimate
+     - 0.96% (6.8 mV), estimate
    * - power at TT in the sustained workload at 770 MHz
      -
      - 95.7 mW, 75.4 mW of it in the macros, estimate

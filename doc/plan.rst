@@ -524,42 +524,53 @@ The RTL is frozen at commit 671aad8, whose RTL files were last changed in commit
 99.6% of lines and 99.1% of branches there, with no exclusion. A later RTL change needs a reason from a report, a
 review row or a failing test.
 
-The base is frozen at commit 185594b, whose ``make signoff`` gave SIGNOFF PASS for ``tudela_ir`` at 770 MHz with
-every project check passing (run r06, ``runs/r06_lean_base.rst``). Its netlist function, floorplan, macros, pins
-and power grid stay as they are, and so do the scripts that build its database, so that ``make`` rebuilds it. The
-800 MHz revision is reached by ECO rounds on its final database (``eco/``). The figures of the frozen base are
-listed below.
+The base was frozen at commit 185594b, whose ``make signoff`` gave SIGNOFF PASS for ``tudela_ir`` at 770 MHz
+(run r06). A later build of the same scripts from an empty folder gave another database (51,380 routed cells against
+51,373), so a rebuild would not have given the signed-off database, and an ECO round on it made other changes. Run
+r07 found three causes in the tools, each of which changes the result from run to run: the order in which
+``optimize_mirroring`` visits nets of equal length, the order in which repairs connect a new buffer's loads, and
+the database slots that repairs with a multithreaded timer give to new buffers. The build scripts were changed for
+that reason alone: mirroring by ``flow/mirror.tcl`` in a fixed order, the pins of each net put in name order after
+repairs (``flow/pins.tcl``), and the timer on one thread in every stage. Netlist function, floorplan, macros, pins,
+power grid, margins and every other setting are unchanged. With these changes the base is frozen at commit 4420dd3,
+whose ``make signoff`` from a fresh clone with an empty build folder gave SIGNOFF PASS for ``tudela_ir`` with every
+project check passing (run r07, ``runs/r07_repeatable_build.rst``), and a second build from another empty folder gave
+byte-equal databases (run r08). Its netlist function, floorplan, macros, pins and power grid stay as they are, and so
+do the scripts that build its database, so that ``make`` rebuilds it. The 800 MHz revision is reached by ECO rounds
+on its final database (``eco/``). The figures of the frozen base are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Value (run r06)
+     - Value (run r07; r06 in brackets)
    * - cells, synthesized and routed
-     - 46,354 and 51,373 (1,458 hold buffers)
+     - 46,354 and 51,416 (46,354 and 51,373)
    * - standard-cell area
-     - 8,404.7 um2
+     - 8,408.8 um2 (8,404.7 um2)
    * - core outline and utilization with the tree and repair
-     - 186.7 x 124.2 um, 51.4% against 53%
+     - 186.7 x 124.2 um, 51.4% against 53% (the same)
    * - setup slack at SS, 1298.7 ps
-     - +51.9 ps, TNS 0
-   * - setup slack at SS, 1250 ps (flow's report)
-     - +3.2 ps, TNS 0
+     - +38.7 ps, TNS 0 (+51.9 ps)
+   * - setup slack at SS, 1250 ps (flow's final report)
+     - -10.0 ps, TNS -26.6 ps (+3.2 ps)
    * - hold slack at FF and SS
-     - +3.3 ps and +16.1 ps
+     - +2.2 ps and +15.2 ps (+3.3 and +16.1 ps)
    * - slew, capacitance and fanout
      - no violation
    * - static drop
-     - 0.96%
+     - 0.96% (0.96%)
    * - power at TT, ``workload``
-     - 95.7 mW, 75.4 mW of it in the macros (estimate, typical-only macro view)
-   * - instances on paths under 50 ps of slack at 770 MHz
-     - 47
+     - 95.7 mW, 75.4 mW of it in the macros (estimate, typical-only macro view; the same)
+   * - instances on paths under 50 ps of slack at 770 MHz (project layout report)
+     - 66 (47 in r06, when the report read its input budgets against another reference register)
    * - SLVT share of cells
      - 0.2%
 
-The 800 MHz revision is ECO round 1 on that database (run e01): 35 threshold swaps, 0.07% of the instances,
-setup +13.4 ps at 1.25 ns at SS and SLVT share 0.23%. ``make signoff`` of commit cd18020 gave SIGNOFF PASS for
-both levels, and both passed the release run of the sign-off command on that build. Release 1.0 is commit
-cd18020.
+The 800 MHz revision is ECO round 1 on that database (run e02): 29 threshold swaps and one buffer, 0.06% of the instances, setup +10.3 ps at 1.25 ns
+at SS, hold +2.4 ps at FF and SLVT share 0.22%. ``make signoff`` of commit 4420dd3
+gave SIGNOFF PASS for both levels, and both passed the release run of the sign-off command on that build. Release
+1.0.1 is commit 71e5272, which adds to 4420dd3 only the renewed record and a layout picture; it replaces release 1.0 (commit cd18020, runs r06 and e01).
+
+The 833 MHz grade (1.2 ns) is planned in ``runs/g01_833_paths.rst`` and is not signed off.

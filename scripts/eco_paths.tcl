@@ -63,6 +63,7 @@ set unit_of_inst [dict create]
 set worst_of_inst [dict create]
 set start_unit [dict create]
 set master_of [dict create]
+set by_end_register [dict create]
 foreach end $ends {
     set slack [$end slack]
     set path [$end path]
@@ -73,6 +74,10 @@ foreach end $ends {
         set end_unit ports
     }
     dict incr by_end_unit $end_unit
+    # The register's name without bit and cell indices, as a finer group
+    regsub -all {\\?\[[0-9]+\\?\]} $end_name {[*]} end_register
+    regsub {\$_[A-Z0-9_]+_/[A-Z0-9]+$} $end_register {} end_register
+    dict incr by_end_register $end_register
     # The data part of the path only: clock tree pins are left out
     set data {}
     foreach pin $pins {
@@ -80,7 +85,8 @@ foreach end $ends {
             lappend data $pin
         }
     }
-    set first_cell [get_cells -quiet -of_objects [lindex $data 0]]
+    # The pins run from the endpoint back to the startpoint
+    set first_cell [get_cells -quiet -of_objects [lindex $data end]]
     set from_unit [expr {[llength $first_cell] ? [unit_of [get_full_name $first_cell]] : "ports"}]
     dict incr start_unit "$from_unit -> $end_unit"
     set seen {}
@@ -126,6 +132,11 @@ lappend lines ""
 lappend lines "failing endpoints by unit"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $by_end_unit] {
     lappend lines [format "  %-24s %6d" $unit $count]
+}
+lappend lines ""
+lappend lines "failing endpoints by register (indices as *)"
+foreach {register count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $by_end_register] 0 79] {
+    lappend lines [format "  %-56s %6d" $register $count]
 }
 lappend lines ""
 lappend lines "failing paths by start unit -> end unit"
