@@ -106,7 +106,7 @@ Round 2 was started once on run e01's round 1 (the database of release 1.0, whos
 It swapped 322 cells to reach the 10 ps margin, found no hold violation, and was stopped in its detailed route: the
 first pass of the reroute had 24,194 violations. That database's 49,141 nets out of pin order had been reconnected
 first; whether that caused the violations was not traced. On a database built with ``flow/pins.tcl`` the nets are
-already in order. No round of the grade has been routed on the database of release 1.0.1, and the grade has no sign-off run:
-the release build of 1.0.1 and its repeat took the machine's memory for detailed routing until the end of the
-session. The configuration, the round, its views and ``make signoff-g833`` are in place and are not part of
+already in order. No round of the grade has been routed on the database of release 1.0.1, and the grade has no sign-off run. A
+round's detailed route needs about 24 GB, and the release build of 1.0.1, its release runs and its repeat (run
+r08) held the memory for routing while this record was written. The configuration, the round, its views and ``make signoff-g833`` are in place and are not part of
 ``make signoff``. The 833 MHz grade is open.

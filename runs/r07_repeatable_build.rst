@@ -91,7 +91,9 @@ The two builds
 
 Commit 4420dd3 carries the three fixes. It was built twice, each time in a fresh clone with an empty build folder:
 run r07 by ``make signoff SIGNOFF_ARGS=--record`` (8,668 s, with ECO round 1 as run e02), and run r08 by ``make
-cts`` and then ``make eco``, started later so that no two detailed routes ran at once. The stage outputs of the two
+cts`` and then ``make eco``, started later so that no two detailed routes ran at once. In r08 the post-route stage
+was killed once for want of memory (exit 137) while the release runs of r07's build ran beside it; ``make eco``
+then ran it again from the same ``5_route.odb``. The stage outputs of the two
 builds were compared with ``cmp``:
 
 .. list-table::
@@ -107,11 +109,13 @@ builds were compared with ``cmp``:
    * - ``5_1_groute.odb``, ``5_route.odb``
      - byte-equal
    * - ``5_3_post_route.odb``
-     - R08_POST
+     - byte-equal; its SPEF files equal apart from the date line
    * - ``6_final.odb``, ``6_final.gds``
-     - R08_FINAL
+     - ``6_final.odb`` and ``6_final.def`` byte-equal; GDS equal in all 11,028,048 records apart from the
+       date fields of the library and structure headers; SPEF equal apart from the date line
    * - ECO ``round_1.odb``, ``round_1.gds``
-     - R08_ECO
+     - ``round_1.odb`` and ``round_1.def`` byte-equal (184 router violations after the first incremental pass in
+       both); GDS equal in all 11,031,366 records apart from the date fields
 
 The figures of r07, from the sign-off command of that build unless named, with r06 beside them:
 
