@@ -228,10 +228,10 @@ cts:          $(B)/4_cts.odb
 route:        $(B)/5_route.odb
 post-route:   $(B)/5_3_post_route.odb
 finish:       $(B)/6_final.odb
-eco:          $(ECO_FINAL).odb
-views:        $(B)/7_views.done $(E)/7_views.done
+eco:          $(ECO_FINAL).odb $(G833_FINAL).odb
+views:        $(B)/7_views.done $(E)/7_views.done $(G)/7_views.done
 
-# The 833 MHz grade is not yet part of all, views and signoff
+# The 833 MHz grade alone
 .PHONY: g833 g833-views signoff-g833
 g833:         $(G833_FINAL).odb
 g833-views:   $(G)/7_views.done
@@ -429,8 +429,9 @@ check-frozen-shapes-bad: $(START_DB)
 # =============================================================================
 
 # The command, then the project's own scripts on the final netlist and layout,
-# first of the base and then of the 800 MHz ECO, whose every round has its own
-# run; every part runs, and the target fails if any does. SIGNOFF_ARGS=--record
+# first of the base, then of the 800 MHz ECO and then of the 833 MHz grade,
+# whose every round has its own run; every part runs, and the target fails if
+# any does. SIGNOFF_ARGS=--record
 # writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -452,6 +453,7 @@ signoff: all
 	CLOCK_CHECK_DIR=$(E)/clock_check $(MAKE) check-clock-tree FINAL_DB=$(ECO_FINAL).odb || failed="$$failed eco-clock-tree"; \
 	$(MAKE) check-eco-size || failed="$$failed eco-size"; \
 	$(MAKE) check-frozen-shapes || failed="$$failed eco-frozen-shapes"; \
+	$(MAKE) signoff-g833 || failed="$$failed g833"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # The 833 MHz grade: its rounds, views, the command on each round and the
