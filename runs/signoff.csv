@@ -31,3 +31,19 @@ tudela_ir_eco,setup_slack_ns,0.010317
 tudela_ir_eco,synth_cells,46354
 tudela_ir_eco,timed_endpoints,44623
 tudela_ir_eco,wire_length_um,522563
+tudela_ir_g833,bench_cycles,4984
+tudela_ir_g833,bench_enqueue_mfps,710.71
+tudela_ir_g833,bench_release_mfps,676.83
+tudela_ir_g833,cell_area_um2,8409.16
+tudela_ir_g833,core_area_um2,23185.4
+tudela_ir_g833,die_area_um2,24547.1
+tudela_ir_g833,excepted_endpoints,3404
+tudela_ir_g833,exceptions,11
+tudela_ir_g833,hold_slack_ns,0.002129
+tudela_ir_g833,max_delays_ns,12.2
+tudela_ir_g833,period_ns,1.2
+tudela_ir_g833,power_mw,100.878
+tudela_ir_g833,setup_slack_ns,0.010408
+tudela_ir_g833,synth_cells,46354
+tudela_ir_g833,timed_endpoints,44623
+tudela_ir_g833,wire_length_um,522579
