@@ -94,7 +94,9 @@ Every finding is listed in the table below with its failing case, severity, fix 
        threshold swaps, 0.07% of the instances, setup +13.4 ps at 800 MHz, SLVT share 0.23%; run r07, the base of
        release 1.0.1 from an empty build folder: 66 instances under 50 ps (setup +38.7 ps at 770 MHz, -10.0 ps at
        800 MHz in the flow's report), closed by ECO round 1 (run e02) with 29 swaps and one buffer, 0.06% of the
-       instances, setup +10.3 ps at 800 MHz, SLVT share 0.22%
+       instances, setup +10.3 ps at 800 MHz, SLVT share 0.22%; the same base also took the 833 MHz grade (run
+       g03): 250 more swaps and one hold buffer, 0.55% of the instances over both rounds, setup +10.4 ps at
+       1.2 ns, SLVT share 0.70%
    * - R2-1
      - A 17th descriptor for a full queue waited in the ingress register and lowered ``in_ready`` until that queue
        released a head, up to a frame duration of 1 ms, so every other queue lost its latency bound.

@@ -11,9 +11,10 @@ edge toward the egress MAC. The queue manager drives the west edge, and the egre
 descriptors on the east edge. The port behaviour is specified in the interface specification, and the floorplan
 and budgets in the block specification.
 
-The block ships in two revisions, one for each stepping of the chip. They have the same function, outline,
-macros, pins and power grid, so one LEF abstract and one pin order serve both. They differ in their cells and
-therefore in their netlist, Liberty, SPEF and SDC. The revisions are listed in the table below.
+The block ships in three revisions: one for each stepping of the chip, and a faster grade of the second stepping.
+They have the same function, outline, macros, pins and power grid, so one LEF abstract and one pin order serve all
+three. They differ in their cells and therefore in their netlist, Liberty, SPEF and SDC. The revisions are listed
+in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -31,19 +32,28 @@ therefore in their netlist, Liberty, SPEF and SDC. The revisions are listed in t
      - 800 MHz, 1.25 ns
      - ``signoff/tudela_ir_eco.toml``
      - ``build/tudela_ir_eco/``, built by ``make eco``
+   * - 833 MHz grade, second stepping
+     - 833 MHz, 1.2 ns
+     - ``signoff/tudela_ir_g833.toml``
+     - ``build/tudela_ir_g833/``, built by ``make eco``
 
-The ECO revision is made by timing ECO rounds on the routed base database. The rounds resize, swap, add or move
-cells and touch at most 4% of the instances in all, and each round is proved equivalent to the frozen RTL.
+The ECO revision and the grade are made by timing ECO rounds on the routed base database. The rounds resize, swap,
+add or move cells and touch at most 4% of the instances in all, and each round is proved equivalent to the frozen
+RTL. The grade's rounds start from the ECO revision's round 1 and are numbered on from 2.
 
-The base is signed off at 770 MHz and frozen at commit 4420dd3 (run r07), and the ECO revision is signed off at
+The base is signed off at 770 MHz and frozen at commit 4420dd3 (run r07). The ECO revision is signed off at
 800 MHz after round 1 (run e02), which swapped the threshold voltage of 29 cells, added one buffer and changed
-nothing else. Both gave SIGNOFF PASS in one ``make signoff`` of commit 4420dd3 in a fresh clone with an empty build
-folder. Release 1.0.1 is commit 71e5272, which adds only the renewed sign-off record to 4420dd3. Every figure in
-these notes comes from that build: figures marked r07 from its base, e02 from its ECO revision. Release 1.0.1
-replaces release 1.0 (commit cd18020, runs r06 and e01), whose databases a clean build did not give again; its
-views must not be mixed with those of 1.0.1. A third revision at 833 MHz (``tudela_ir_g833``, 1.2 ns) is planned
-and not signed off. The pins, floorplan and power grid are those of the frozen base and are shared by both
-revisions.
+nothing else. The grade is signed off at 833 MHz after its round 2 on that revision (run g03), which swapped 250
+more cells to SLVT and added one hold buffer. All three gave SIGNOFF PASS in one ``make signoff`` of commit 2a6a82e
+in a fresh clone with an empty build folder (runs r09, e03 and g03), whose base and ECO databases are byte-equal
+to those of release 1.0.1 (runs r07 and e02). Release 1.1 carries the three revisions, and its base and ECO databases
+are those of release 1.0.1. Figures marked r07 and e02 in these notes hold for release 1.1 too, and figures marked
+g03 come from the grade. Release 1.0 (commit cd18020, runs r06 and e01) had other databases, and its views must
+not be mixed with those of 1.0.1 or 1.1. The pins, floorplan and power grid are those of the frozen base and are
+shared by all revisions.
+
+Hold at FF is +2.2 ps on the base, +2.4 ps on the ECO revision and +2.1 ps on the grade, so the chip's timing with
+the block's views leaves little hold margin at the block's ports and inside it.
 
 2 Pins
 ======
@@ -107,9 +117,9 @@ Liberty view of each revision also gives.
      - Insertion delay SS, TT, FF (r07)
      - Serves
    * - ``clk``
-     - 770 MHz, 800 MHz on the ECO revision
+     - 770 MHz, 800 MHz on the ECO revision, 833 MHz on the grade
      - west
-     - 253.9, 190.8, 157.1 ps
+     - 253.9, 190.8, 157.1 ps (253.8, 190.7, 157.1 on the grade, g03)
      - regulator, ``tod``, queue manager and egress scheduler ports
    * - ``bus_clk``
      - 1.0 GHz
@@ -186,35 +196,40 @@ a correct system, and DROP_COUNT reads 0 while the queue manager keeps to its cr
 Each interface leaves the outside logic the share of its clock period in the table below, as input delay for an
 input and as output delay for an output. The delays count from the mean arrival of the block's own clock at its
 registers, so the chip's clock tree must balance the logic outside against the block's insertion delay (section 3).
-The skew between the port registers of one clock was at most 20.1 ps at SS in r07.
+The skew between the port registers of one clock was at most 20.1 ps at SS in r07 and 20.2 ps in g03.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 12 18 18
+   :widths: 26 20 10 15 15 14
 
    * - Interface
      - Ports
      - Share
      - Base, 770 MHz
      - ECO, 800 MHz
+     - Grade, 833 MHz
    * - Descriptor in and credits
      - ``in_*``
      - 40%
      - 519.5 ps
      - 500 ps
+     - 480 ps
    * - Descriptor out
      - ``out_*``
      - 50%
      - 649.4 ps
      - 625 ps
+     - 600 ps
    * - Time of day
      - ``tod``
      - 50%
      - 649.4 ps
      - 625 ps
+     - 600 ps
    * - Through bus
      - ``bus_in_*``, ``bus_out_*``
      - 45%
+     - 450 ps
      - 450 ps
      - 450 ps
    * - Control
@@ -222,9 +237,11 @@ The skew between the port registers of one clock was at most 20.1 ps at SS in r0
      - 40%
      - 4,000 ps
      - 4,000 ps
+     - 4,000 ps
    * - Scan
      - ``scan_in``, ``scan_out``
      - 50%
+     - of the chain's clock
      - of the chain's clock
      - of the chain's clock
 
@@ -245,17 +262,20 @@ in the table below with the power of the workload.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 16 22 22
 
    * - Figure
      - Limit
-     - Run r07
+     - Base, run r07
+     - Grade, run g03
    * - static drop, worse rail
      - 3%
      - 0.96% (6.8 mV), estimate
-   * - power at TT in the sustained workload at 770 MHz
+     - 0.97% (6.8 mV), estimate
+   * - power at TT in the sustained workload at the revision's ``clk``
      -
-     - 95.7 mW, 75.4 mW of it in the macros, estimate
+     - 95.7 mW at 770 MHz, 75.4 mW of it in the macros, estimate
+     - 100.9 mW at 833 MHz, 79.4 mW of it in the macros, estimate
 
 9 Keep-outs
 ===========
@@ -271,7 +291,7 @@ edge. The abstract carries no halo, so the spacing to neighbouring blocks is set
 
 The twelve ``fakeregfile_128x64`` macros have abstract views of the ASAP7 PDK with typical timing and power only.
 Their timing is derated by 10% at every corner, against 5% for the cells and nets. The slack of every path
-through a macro rests on that view and is an estimate, at every corner of both revisions. So is the macro power,
+through a macro rests on that view and is an estimate, at every corner of every revision. So is the macro power,
 and with it the power and the static drop of section 8.
 
 11 Databases and views
@@ -279,9 +299,10 @@ and with it the power and the static drop of section 8.
 
 Each revision is rebuilt from a clean checkout with the installed tools. ``make`` runs the base flow, one stage a
 database from synthesis to the final routed database and its GDS in ``build/tudela_ir/``. ``make eco`` then runs
-the ECO rounds from the base's final database into ``build/tudela_ir_eco/``. ``make views`` writes the hand-off
-views of both revisions into the ``views/`` folder of each build folder, and ``make signoff`` rebuilds both and runs
-the sign-off command on each configuration. The views are listed in the table below.
+the ECO rounds from the base's final database into ``build/tudela_ir_eco/``, and the grade's rounds from the last
+of them into ``build/tudela_ir_g833/``. ``make views`` writes the hand-off views of the three revisions into the
+``views/`` folder of each build folder, and ``make signoff`` rebuilds all three and runs the sign-off command on
+each configuration. The views are listed in the table below.
 
 .. list-table::
    :header-rows: 1

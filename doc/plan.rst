@@ -573,4 +573,8 @@ at SS, hold +2.4 ps at FF and SLVT share 0.22%. ``make signoff`` of commit 4420d
 gave SIGNOFF PASS for both levels, and both passed the release run of the sign-off command on that build. Release
 1.0.1 is commit 71e5272, which adds to 4420dd3 only the renewed record and a layout picture; it replaces release 1.0 (commit cd18020, runs r06 and e01).
 
-The 833 MHz grade (1.2 ns) is planned in ``runs/g01_833_paths.rst`` and is not signed off.
+The 833 MHz grade (1.2 ns) is round 2 on ECO round 1, planned from the paths at 1.2 ns in run g01. It swapped to
+SLVT the 250 cells that the most failing endpoints share and added one hold buffer (281 cells over both rounds,
+0.55%), for setup +10.4 ps at 1.2 ns, hold +2.1 ps at FF and SLVT share 0.70% (runs g02 and g03). ``make signoff``
+of commit 2a6a82e from an empty build folder (run r09) gave SIGNOFF PASS for the three levels, with base and ECO
+databases byte-equal to those of release 1.0.1. Release 1.1 carries all three.

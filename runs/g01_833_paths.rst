@@ -110,3 +110,6 @@ already in order. No round of the grade has been routed on the database of relea
 round's detailed route needs about 24 GB, and the release build of 1.0.1, its release runs and its repeat (run
 r08) held the memory for routing while this record was written. The configuration, the round, its views and ``make signoff-g833`` are in place and are not part of
 ``make signoff``. The 833 MHz grade is open.
+
+Round 2 was later routed on the build of release 1.0.1 (run g02) and signed off in the build of release 1.1 (run
+g03).

@@ -6,7 +6,8 @@ head of every queue the time at which its eCPRI flow's token bucket lets it leav
 that time in a 64-cell systolic sorter, and releases the earliest head to the egress scheduler once the time of
 day reaches it. A 544-bit bus from the packet buffer passes through the block on its own clock. The block is one
 flat level, `tudela_ir`, of 46,354 synthesized cells (51,416 routed) and twelve `fakeregfile_128x64` macros. It is
-signed off at 770 MHz and brought to 800 MHz by a timing ECO on the frozen routed database (`tudela_ir_eco`).
+signed off at 770 MHz, brought to 800 MHz by a timing ECO on the frozen routed database (`tudela_ir_eco`), and to
+833 MHz by a further ECO round of that revision (`tudela_ir_g833`).
 
 ![Routed layout, run r07](runs/r07_final.png)
 
@@ -16,32 +17,42 @@ band on the east side, whose M5 and M7 wires run from the north to the south edg
 
 ## Targets and results
 
-Every figure below comes from one `make signoff SIGNOFF_ARGS=--record` of commit 4420dd3 in a fresh clone whose
-build folder was empty (runs r07 and e02, `runs/r07_repeatable_build.rst`). It gave **SIGNOFF PASS** for the
-770 MHz base `tudela_ir` (28 checks passed) and for the 800 MHz revision `tudela_ir_eco` (29 checks
-passed), and every project check passed on both netlists and layouts. A second build of the same commit from
-another empty folder gave byte-equal databases (run r08). Figures come from the sign-off command unless the table
-says otherwise.
+Every figure below comes from one `make signoff SIGNOFF_ARGS=--record` of commit 2a6a82e in a fresh clone whose
+build folder was empty (runs r09, e03 and g03, `runs/r09_release_1_1.rst`). It gave **SIGNOFF PASS** for the
+770 MHz base `tudela_ir` (28 checks passed), the 800 MHz revision `tudela_ir_eco` (29 checks passed) and the
+833 MHz grade `tudela_ir_g833` (29 checks passed), and every project check passed on all three netlists and
+layouts. Its base and ECO databases are byte-equal to those of release 1.0.1 (runs r07, e02 and r08), so the base
+and ECO figures are those of release 1.0.1. Figures come from the sign-off command unless the table says
+otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, base | 770 MHz (1.2987 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +38.7 ps, TNS 0, modes func and shift | r07, 4420dd3 |
-| Main clock, ECO | 800 MHz (1.25 ns) at SS, 5% OCV | setup +10.3 ps, TNS 0, hold +2.4 ps at FF, modes func and shift (`tudela_ir_eco`) | e02, 4420dd3 |
-| Main clock, 833 MHz grade | 833 MHz (1.2 ns) at SS, 5% OCV | **not signed off**: -39.7 ps and 992 failing endpoints on ECO round 1 before any grade round (project path census); see below | g01, 4420dd3 |
-| Hold | at SS and FF, 8 ps uncertainty | base +2.2 ps at FF, +15.2 ps at SS; ECO +2.4 ps at FF, +15.6 ps at SS | r07, e02 |
-| Slew, capacitance, fanout | cell library limits (320 ps slew) | no violation on either level | r07, e02 |
-| Size | about 48,000 cells, 48 to 64 queues | 46,354 cells synthesized, 51,416 routed, 64 queues | r07 |
-| Outline | about 1.5:1, 53% utilization | 186.7 x 124.2 um core, die 24,547 um2; 51.4% with the tree and repair (project layout report) | r07 |
-| Routing layers | M1 to M7 | signals on M2 to M7, 0 router violations; drc, lvs and routing pass. Antennas are not applicable: the ASAP7 technology LEF states no antenna rules | r07, e02 |
-| Static IR drop | 3% per rail, 2 mW a macro | 0.96% (base), 0.97% (ECO) | r07, e02 |
-| Power | (figure only) | 95.7 mW at TT in the `workload` run at 770 MHz, 75.4 mW of it in the macros; 98.2 mW at 800 MHz (estimates: typical-only macro view) | r07, e02 |
-| SLVT share | at most 28% of cells | 0.2% (base), 0.22% (ECO) (project layout report) | r07, e02 |
-| Clock trees | slew, skew and insertion measured by the project | `clk`: 73.2 ps worst slew, 241.3 to 304.1 ps insertion, 62.8 ps skew at SS; passes | r07 |
+| Main clock, base | 770 MHz (1.2987 ns) at SS, 0.63 V, 100 C, 5% OCV | setup +38.7 ps, TNS 0, modes func and shift | r09, 2a6a82e |
+| Main clock, ECO | 800 MHz (1.25 ns) at SS, 5% OCV | setup +10.3 ps, TNS 0, modes func and shift (`tudela_ir_eco`, round 1) | e03, 2a6a82e |
+| Main clock, 833 MHz grade | 833 MHz (1.2 ns) at SS, 5% OCV | setup +10.4 ps, TNS 0, modes func and shift (`tudela_ir_g833`, round 2) | g03, 2a6a82e |
+| Hold | at SS and FF, 8 ps uncertainty | base +2.2 ps at FF, +15.2 ps at SS; ECO +2.4 ps at FF, +15.6 ps at SS; grade +2.1 ps at FF, +15.4 ps at SS | r09, e03, g03 |
+| Slew, capacitance, fanout | cell library limits (320 ps slew) | no violation on any level | r09, e03, g03 |
+| Size | about 48,000 cells, 48 to 64 queues | 46,354 cells synthesized, 51,416 routed (51,418 on the grade), 64 queues | r09, g03 |
+| Outline | about 1.5:1, 53% utilization | 186.7 x 124.2 um core, die 24,547 um2; 51.4% with the tree and repair (project layout report) | r09 |
+| Routing layers | M1 to M7 | signals on M2 to M7, 0 router violations; drc, lvs and routing pass. Antennas are not applicable: the ASAP7 technology LEF states no antenna rules | r09, e03, g03 |
+| Static IR drop | 3% per rail, 2 mW a macro | 0.96% (base), 0.97% (ECO), 0.97% (grade) | r09, e03, g03 |
+| Power | (figure only) | 95.7 mW at TT in the `workload` run at 770 MHz, 75.4 mW of it in the macros; 98.2 mW at 800 MHz and 100.9 mW at 833 MHz (estimates: typical-only macro view) | r09, e03, g03 |
+| SLVT share | at most 28% of cells | 0.2% (base), 0.22% (ECO), 0.70% (grade) (project layout report) | r09, e03, g03 |
+| Clock trees | slew, skew and insertion measured by the project | `clk`: 73.2 ps worst slew, 241.3 to 304.1 ps insertion, 62.8 ps skew at SS on the base (73.0, 241.3 to 304.0 and 62.7 ps on the grade); passes on every level | r09, g03 |
 | Queue head to sorter stamp | at most 11 cycles | 10 cycles, 11 with a held event (RTL assertion in every bench run) | b01, 5e3c978 |
-| Enqueue rate | above 595.24 M descriptors/s | 710.71 M/s at 770 MHz (`workload`) | r07 |
-| Release rate | above 595.24 M descriptors/s | 676.83 M/s at 770 MHz (`workload`) | r07 |
-| ECO size | at most 4% of instances, SLVT at most 28% | 29 cells resized (threshold swaps) and 1 buffer added, none removed or moved: 30 of 51,416, 0.06% (limit 2,056; project ECO size check) | e02 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes, gate-level runs pass on both netlists, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants | r07 |
+| Enqueue rate | above 595.24 M descriptors/s | 710.71 M/s at 770 MHz (`workload`); 759.58 M/s in the workload at `+period_ns=1.2` (the grade's power run) | r09, g03 |
+| Release rate | above 595.24 M descriptors/s | 676.83 M/s at 770 MHz (`workload`); 729.38 M/s in the workload at `+period_ns=1.2` (the grade's power run) | r09, g03 |
+| ECO size | at most 4% of instances, SLVT at most 28% | ECO: 29 cells resized (threshold swaps) and 1 buffer added, none removed or moved: 30 of 51,416, 0.06%. Grade, all rounds: 279 resized and 2 added, 281 of 51,416, 0.55% (limit 2,056; project ECO size check) | e03, g03 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes, gate-level runs pass on every netlist, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants | r09, e03, g03 |
+
+## Release 1.1
+
+Release 1.1 is commit f7b55e1. It differs from commit 2a6a82e only by the record that the `make signoff` of
+2a6a82e wrote (`runs/signoff.csv`, which gained the grade's rows), so its build is that of 2a6a82e (runs r09, e03
+and g03). The release runs of the sign-off command (`--release`) of the three levels passed from a checkout of
+f7b55e1 on that build (`runs/rel11_release.rst`). It holds the 770 MHz base (`tudela_ir`), the 800 MHz ECO
+revision (`tudela_ir_eco`, round 1) and the 833 MHz grade (`tudela_ir_g833`, round 2). Its base and ECO databases
+and views are those of release 1.0.1, apart from the dates in GDS and SPEF.
 
 ## Release 1.0.1
 
@@ -69,33 +80,39 @@ changed once since, so that two builds give the same database (`doc/plan.rst`, s
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review table
 (`doc/design_review.rst`), the full-size RTL, the self-checking testbench with its reference model, the constraints
 for modes `func` and `shift`, the flow from synthesis through scan, placement, clock trees, routing, post-route
-repair, fill and GDS to the hand-off views, the sign-off of the 770 MHz base and of the 800 MHz ECO revision
-(runs r07 and e02), their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each
-mode, pin order), the ECO size and frozen-shape checks, and a build that repeats: two builds of commit 4420dd3
-from empty folders gave byte-equal databases from synthesis to ECO round 1 (run r08). The engine's stage
+repair, fill and GDS to the hand-off views, the sign-off of the 770 MHz base, of the 800 MHz ECO revision and of
+the 833 MHz grade (runs r09, e03 and g03), their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF, SDC of each mode, pin order), the ECO size and frozen-shape checks, and a build that repeats: three builds
+from empty folders (runs r07, r08 and r09) gave byte-equal databases from synthesis to ECO round 1, and two (runs
+g02 and g03) byte-equal databases of the grade's round 2. The engine's stage
 registers stay without clock gates, settled by measurement in `doc/plan.rst`, section 8. The project's own checks
 (floorplan and chains, scan shift simulation, four-state simulation, layout report, clock-tree check, ECO size,
 frozen shapes) each fail on their bad input (`make checks-bad`, `make check-clock-tree-bad`, `make
 check-eco-size-bad`, `make check-frozen-shapes-bad`).
 
-Open: the 833 MHz grade (`tudela_ir_g833`, 1.2 ns). Its sign-off configuration (`signoff/tudela_ir_g833.toml`),
-its first round (`eco/g833_round_2.tcl`: SLVT swaps of the cells that the most failing endpoints share, then
-repair), its views and `make signoff-g833` are in place, outside `make signoff`. On ECO round 1 at 1.2 ns, 992
-endpoints fail by up to 39.7 ps, and a timing-only trial of the round's swaps reached +10.6 ps with 250 cells; no
-round of the grade has been routed on the database of release 1.0.1, and none is signed off
-(`runs/g01_833_paths.rst`). The testbench is locked; `tb/pending` is not in the repository, and
+The 833 MHz grade is one round (`eco/g833_round_2.tcl`) on ECO round 1. It swapped to SLVT the 250 cells that
+the most failing endpoints at 1.2 ns share and added one hold buffer, which took WNS from -39.7 to +10.4 ps (runs
+g01 and g02). Sizing, buffering and moves, planned as later rounds, were not needed.
+
+Open: nothing of the targets. The testbench is locked; `tb/pending` is not in the repository, and
 `signoff/pending` is empty.
 
 Known weaknesses:
 - The bench runs with 64 queues only, since it may not override parameters, so the 48-queue build is not
   exercised by it.
 - Four mutants survive the bench (`runs/b01_bench_mutants.rst`).
-- Hold at FF is small: +2.2 ps on the base, since the post-route stage repairs to 2 ps on extracted parasitics.
+- Hold at FF is small: +2.2 ps on the base, +2.4 ps on the ECO revision and +2.1 ps on the grade, since the
+  repairs aim at 2 ps on extracted parasitics. Timing of the chip with the block's views leaves no more hold
+  margin than that.
+- In an ECO round, `order_pins` drops the parasitics of the nets that it reconnects, so the slack line that a
+  round prints after its repairs times those nets without wire. In round 2 of the grade it showed -9.6 ps of hold
+  at FF where the routed and extracted round has +2.1 ps (`runs/g02_833_round_2.rst`). No repair runs after it,
+  so the databases are not changed by it.
 - The post-route stage of the frozen base leaves the case analysis of mode `shift` set after its second hold
   repair, so its last report lines are timed with it (`runs/r06_lean_base.rst`). The ECO round removes it.
 - Two tool commands gave other results from run to run: `optimize_mirroring` (replaced by `flow/mirror.tcl`) and
   the repairs with a multithreaded timer (the timer now runs on one thread, and each net's pins are put in name
-  order after repairs). Two builds were compared; a cause that shows in fewer than one build in two may remain.
+  order after repairs). Three builds were compared; a cause that shows in fewer than one build in three may remain.
   Setting `ECO_THREADS` changes ECO round 1's thread count and therefore its result.
 - Incremental detailed routing of the whole block needs about 24 GB, so no two can run side by side on a 47 GB
   machine.
@@ -110,10 +127,10 @@ at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 |---|---|
 | `make test` | the test command that CI runs (`.ci/run`): the bench on the RTL through `signoff`, the flow through global placement, `signoff run --early` on its database and the floorplan check |
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement in `build/tudela_ir/` |
-| `make eco` | the 800 MHz ECO rounds (`eco/round_*.tcl`) on the base's final database, in `build/tudela_ir_eco/` |
-| `make views` | the hand-off views of both databases in each build folder's `views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode, pin order |
-| `make signoff` | the base to GDS, the ECO rounds, the views, the sign-off command on both levels and the project's own checks on both final netlists and layouts (2 h 24 min from a clean checkout in run r07; outside CI); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
-| `make g833`, `make g833-views`, `make signoff-g833` | the rounds of the 833 MHz grade from ECO round 1 into `build/tudela_ir_g833/`, their views at 1.2 ns, and the sign-off command and project checks on them (not yet run to the end; not part of `make signoff`) |
+| `make eco` | the 800 MHz ECO rounds (`eco/round_*.tcl`) on the base's final database, in `build/tudela_ir_eco/`, and the 833 MHz grade's rounds (`eco/g833_round_*.tcl`) on the last of them, in `build/tudela_ir_g833/` |
+| `make views` | the hand-off views of the three databases in each build folder's `views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode, pin order |
+| `make signoff` | the base to GDS, the ECO rounds, the views, the sign-off command on the three levels and the project's own checks on their final netlists and layouts (3 h 7 min from a clean checkout in run r09; outside CI); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make g833`, `make g833-views`, `make signoff-g833` | the 833 MHz grade alone: its rounds from ECO round 1 into `build/tudela_ir_g833/`, their views at 1.2 ns, and the sign-off command and project checks on them (each also part of `make eco`, `make views` and `make signoff`) |
 | `make checks-bad` | shows the floorplan, chain, scan, four-state and layout checks failing on their bad inputs |
 | `make check-clock-tree-bad` | shows the clock-tree check failing on the final layout against a 40 ps clock slew limit |
 | `make check-eco-size-bad`, `make check-frozen-shapes-bad` | show the ECO size and frozen-shape checks failing on copies of the base with 5% of its cells swapped, and with a moved macro and a missing strap |
