@@ -13,6 +13,10 @@ BUILD_DIR    ?= build/$(DESIGN)
 ECO_DIR      ?= build/$(DESIGN)_eco
 G833_DIR     ?= build/$(DESIGN)_g833
 CONFIG       ?= signoff/$(DESIGN).toml
+QUEUES       ?= 64
+# A level with settings of its own (the 48-queue derivative) names them here;
+# the released levels have none
+LEVEL_SETTINGS ?=
 ECO_CONFIG   ?= signoff/$(DESIGN)_eco.toml
 G833_CONFIG  ?= signoff/$(DESIGN)_g833.toml
 SDC          ?= constraints/$(DESIGN).sdc
@@ -24,7 +28,7 @@ SIGNOFF_JOBS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM     := $(FLOW_HOME)/platforms/asap7
 
-export FLOW_HOME BUILD_DIR ECO_DIR G833_DIR DESIGN_JSON
+export FLOW_HOME BUILD_DIR ECO_DIR G833_DIR DESIGN_JSON DESIGN QUEUES
 
 RTL_FILES    := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export RTL_FILES
@@ -78,68 +82,82 @@ endef
 
 OR_RUN = $(OPENROAD) -no_init -no_splash -exit
 
+# A stage script run for the current level: as it is for a released level, and
+# through flow/level.tcl, which reads the level's settings after the shared
+# ones, for a level with settings of its own
+LEVEL_ENV   = env LEVEL_STAGE=$(1) LEVEL_SETTINGS=$(LEVEL_SETTINGS)
+OR_STAGE    = $(if $(LEVEL_SETTINGS),$(LEVEL_ENV) $(OR_RUN) flow/level.tcl,$(OR_RUN) $(1))
+YOSYS_STAGE = $(if $(LEVEL_SETTINGS),$(LEVEL_ENV) $(YOSYS) $(2) -c flow/level.tcl,$(YOSYS) $(2) -c $(1))
+
+# Detailed routing, post-route repair, every ECO round and every sign-off run
+# each take 18 to 24 GB, so only one of them runs at a time on the machine,
+# whichever level it belongs to; synthesis through placement and the project's
+# checks run beside them. The lock is held for the whole command.
+HEAVY_LOCK ?= build/.heavy.lock
+HEAVY       = mkdir -p $(dir $(HEAVY_LOCK)) && flock $(HEAVY_LOCK)
+
 FORCE:
 
 # =============================================================================
 # Stages
 # =============================================================================
 
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS) flow/level.tcl)
 
 $(B)/1_synth.sha: $(SETTINGS) flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(B)/kit/unpacked FORCE
 	$(stamp)
 $(B)/1_synth.v: $(B)/1_synth.sha
-	$(call run_stage,1_synth,$(YOSYS) -q -l $(LOG)/1_synth.yosys.log -c flow/synth.tcl)
+	$(call run_stage,1_synth,$(call YOSYS_STAGE,flow/synth.tcl,-q -l $(LOG)/1_synth.yosys.log))
 
 $(B)/2_1_floorplan.sha: $(SETTINGS) flow/floorplan.tcl $(SDC) $(B)/1_synth.v FORCE
 	$(stamp)
 $(B)/2_1_floorplan.odb: $(B)/2_1_floorplan.sha
-	$(call run_stage,2_1_floorplan,$(OR_RUN) flow/floorplan.tcl)
+	$(call run_stage,2_1_floorplan,$(call OR_STAGE,flow/floorplan.tcl))
 
 $(B)/2_2_scan.sha: $(SETTINGS) flow/scan.tcl $(B)/2_1_floorplan.odb FORCE
 	$(stamp)
 $(B)/2_2_scan.odb: $(B)/2_2_scan.sha
-	$(call run_stage,2_2_scan,$(OR_RUN) flow/scan.tcl)
+	$(call run_stage,2_2_scan,$(call OR_STAGE,flow/scan.tcl))
 
 $(B)/2_3_pdn.sha: $(SETTINGS) flow/pdn.tcl $(B)/2_2_scan.odb FORCE
 	$(stamp)
 $(B)/2_3_pdn.odb: $(B)/2_3_pdn.sha
-	$(call run_stage,2_3_pdn,$(OR_RUN) flow/pdn.tcl)
+	$(call run_stage,2_3_pdn,$(call OR_STAGE,flow/pdn.tcl))
 
 $(B)/3_1_place_global.sha: $(SETTINGS) flow/place_global.tcl flow/scan_stitch.tcl $(SDC) $(B)/2_3_pdn.odb FORCE
 	$(stamp)
 $(B)/3_1_place_global.odb: $(B)/3_1_place_global.sha
-	$(call run_stage,3_1_place_global,$(OR_RUN) flow/place_global.tcl)
+	$(call run_stage,3_1_place_global,$(call OR_STAGE,flow/place_global.tcl))
 
 $(B)/3_place.sha: $(SETTINGS) flow/place.tcl flow/mirror.tcl flow/pins.tcl flow/picture.py $(SDC) $(B)/3_1_place_global.odb FORCE
 	$(stamp)
 $(B)/3_place.odb: $(B)/3_place.sha
-	$(call run_stage,3_place,$(OR_RUN) flow/place.tcl)
+	$(call run_stage,3_place,$(call OR_STAGE,flow/place.tcl))
 
 $(B)/4_cts.sha: $(SETTINGS) flow/cts.tcl flow/mirror.tcl flow/pins.tcl flow/scan_restitch.tcl $(SDC) $(B)/3_place.odb FORCE
 	$(stamp)
 $(B)/4_cts.odb: $(B)/4_cts.sha
-	$(call run_stage,4_cts,$(OR_RUN) flow/cts.tcl)
+	$(call run_stage,4_cts,$(call OR_STAGE,flow/cts.tcl))
 
 $(B)/5_route.sha: $(SETTINGS) flow/route.tcl flow/pins.tcl $(SDC) $(B)/4_cts.odb FORCE
 	$(stamp)
 $(B)/5_route.odb: $(B)/5_route.sha
-	$(call run_stage,5_route,$(OR_RUN) flow/route.tcl)
+	$(call run_stage,5_route,$(HEAVY) $(call OR_STAGE,flow/route.tcl))
 
 $(B)/5_3_post_route.sha: $(SETTINGS) flow/post_route.tcl flow/incremental.tcl flow/pins.tcl flow/extract.tcl $(SDC) $(B)/5_route.odb FORCE
 	$(stamp)
 $(B)/5_3_post_route.odb: $(B)/5_3_post_route.sha
-	$(call run_stage,5_3_post_route,$(OR_RUN) flow/post_route.tcl)
+	$(call run_stage,5_3_post_route,$(HEAVY) $(call OR_STAGE,flow/post_route.tcl))
 
 $(B)/6_final.sha: $(SETTINGS) flow/finish.tcl flow/gds.tcl $(SDC) $(B)/5_3_post_route.odb FORCE
 	$(stamp)
 $(B)/6_final.odb: $(B)/6_final.sha
-	$(call run_stage,6_final,$(OR_RUN) flow/finish.tcl)
+	$(call run_stage,6_final,$(call OR_STAGE,flow/finish.tcl))
 
 $(B)/7_views.sha: $(SETTINGS) flow/views.tcl scripts/write_pin_order.tcl $(SDC) $(B)/6_final.odb FORCE
 	$(stamp)
 $(B)/7_views.done: $(B)/7_views.sha
-	$(call run_stage,7_views,$(OR_RUN) flow/views.tcl)
+	$(call run_stage,7_views,VIEW_PERIOD=$(LEVEL_PERIOD_PS) $(call OR_STAGE,flow/views.tcl))
 	@touch $@
 
 # =============================================================================
@@ -165,7 +183,7 @@ define eco_round
 $(E)/round_$(1).sha: $(SETTINGS) flow/incremental.tcl flow/pins.tcl flow/extract.tcl flow/gds.tcl eco/round_$(1).tcl $(SDC) $(word $(1),$(ECO_STARTS)) $(B)/kit/unpacked FORCE
 	$$(stamp)
 $(E)/round_$(1).odb: $(E)/round_$(1).sha
-	$$(call run_eco_stage,round_$(1),$(OR_RUN) eco/round_$(1).tcl)
+	$$(call run_eco_stage,round_$(1),$(HEAVY) $(OR_RUN) eco/round_$(1).tcl)
 endef
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
@@ -193,7 +211,7 @@ $(G)/round_$(1).sha: $(SETTINGS) flow/incremental.tcl flow/pins.tcl flow/extract
         $(B)/kit/unpacked FORCE
 	$$(stamp)
 $(G)/round_$(1).odb: $(G)/round_$(1).sha
-	$$(call run_g833_stage,round_$(1),$(OR_RUN) eco/g833_round_$(1).tcl)
+	$$(call run_g833_stage,round_$(1),$(HEAVY) $(OR_RUN) eco/g833_round_$(1).tcl)
 endef
 
 define run_g833_stage
@@ -437,13 +455,13 @@ SIGNOFF_ARGS ?=
 
 signoff: all
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(HEAVY) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) check-scan SCAN_NETLIST=$(B)/views/$(DESIGN).v || failed="$$failed scan"; \
 	$(MAKE) check-xprop XPROP_NETLISTS="$(B)/1_synth.v $(B)/views/$(DESIGN).v" || failed="$$failed xprop"; \
 	$(MAKE) report-layout LAYOUT_DB=$(B)/6_final.odb LAYOUT_SPEF=$(B)/6_final.spef || failed="$$failed layout"; \
 	$(MAKE) check-clock-tree || failed="$$failed clock-tree"; \
 	for round in $(ECO_ROUNDS); do \
-	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) -D build_dir=$(E) -D base_dir=$(B) -D round=$$round \
+	    $(HEAVY) $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) -D build_dir=$(E) -D base_dir=$(B) -D round=$$round \
 	        $(SIGNOFF_ARGS) || failed="$$failed eco-signoff-round-$$round"; \
 	done; \
 	$(MAKE) check-scan SCAN_NETLIST=$(E)/views/$(DESIGN).v CHECKS=$(E)/checks || failed="$$failed eco-scan"; \
@@ -461,7 +479,7 @@ signoff: all
 signoff-g833: $(G)/7_views.done
 	@failed=""; \
 	for round in $(G833_ROUNDS); do \
-	    $(SIGNOFF) run $(G833_CONFIG) -j $(SIGNOFF_JOBS) -D build_dir=$(G) -D base_dir=$(B) -D round=$$round \
+	    $(HEAVY) $(SIGNOFF) run $(G833_CONFIG) -j $(SIGNOFF_JOBS) -D build_dir=$(G) -D base_dir=$(B) -D round=$$round \
 	        $(SIGNOFF_ARGS) || failed="$$failed g833-signoff-round-$$round"; \
 	done; \
 	$(MAKE) check-scan SCAN_NETLIST=$(G)/views/$(DESIGN).v CHECKS=$(G)/checks || failed="$$failed g833-scan"; \
@@ -473,5 +491,41 @@ signoff-g833: $(G)/7_views.done
 	$(MAKE) check-frozen-shapes ECO_DB=$(G833_FINAL).odb || failed="$$failed g833-frozen-shapes"; \
 	if [ -n "$$failed" ]; then echo "signoff-g833 failed:$$failed"; exit 1; fi
 
+# =============================================================================
+# The 48-queue derivative
+# =============================================================================
+
+# A level of its own, built by the shared stage scripts with its settings read
+# after the shared ones (flow/level.tcl). Any target of this Makefile runs for
+# it as q48-TARGET, such as q48-place, q48-test-flow or q48-signoff-level.
+Q48_DIR  ?= build/tudela_ir_q48
+Q48_VARS := DESIGN=tudela_ir_q48 DESIGN_JSON=designs/tudela_ir_q48.json BUILD_DIR=$(Q48_DIR) \
+            CONFIG=signoff/tudela_ir_q48.toml SDC=constraints/tudela_ir.sdc QUEUES=48 \
+            LEVEL_SETTINGS=flow/tudela_ir_q48.tcl LEVEL_PERIOD_PS=1250
+
+.PHONY: q48 q48-%
+q48: q48-level-views
+
+q48-%:
+	$(MAKE) --no-print-directory $(Q48_VARS) $*
+
+# A level signed off on its own database (no ECO rounds): its final database
+# and views, the command, then the project's scripts on its final netlist and
+# layout at the level's period
+LEVEL_PERIOD_PS ?=
+
+.PHONY: level-views signoff-level
+level-views: $(B)/7_views.done
+
+signoff-level: $(B)/7_views.done
+	@failed=""; \
+	$(HEAVY) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) check-scan SCAN_NETLIST=$(B)/views/$(DESIGN).v || failed="$$failed scan"; \
+	$(MAKE) check-xprop XPROP_NETLISTS="$(B)/1_synth.v $(B)/views/$(DESIGN).v" || failed="$$failed xprop"; \
+	$(MAKE) report-layout LAYOUT_DB=$(B)/6_final.odb LAYOUT_SPEF=$(B)/6_final.spef LAYOUT_PERIOD=$(LEVEL_PERIOD_PS) \
+	    || failed="$$failed layout"; \
+	$(MAKE) check-clock-tree || failed="$$failed clock-tree"; \
+	if [ -n "$$failed" ]; then echo "signoff-level $(DESIGN) failed:$$failed"; exit 1; fi
+
 clean:
-	rm -rf $(B) $(E) $(G)
+	rm -rf $(B) $(E) $(G) $(Q48_DIR)
