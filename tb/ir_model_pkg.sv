@@ -4,13 +4,19 @@
 
 `timescale 1ns/1ps
 
+`ifndef IR_QUEUES
+`define IR_QUEUES 64
+`endif
+
 package ir_model_pkg;
 
   // ===========================================================================
   // Sizes, bounds and register map
   // ===========================================================================
 
-  localparam int QUEUES        = 64;
+  // Queue numbers 0 to QUEUES - 1 are served, the rest are dropped
+  localparam int QUEUES        = `IR_QUEUES;
+  localparam int QUEUE_NUMBERS = 64;
   localparam int DEPTH         = 16;
   localparam int FLOWS         = 256;
   localparam int MAX_BRANCHES  = 16;
@@ -364,9 +370,9 @@ package ir_model_pkg;
     int unsigned error_lines;
     int          next_branch;
 
-    ir_entry     queue[QUEUES][$];
-    int          credits[QUEUES];
-    longint      credit_edges[QUEUES][$];
+    ir_entry     queue[QUEUE_NUMBERS][$];
+    int          credits[QUEUE_NUMBERS];
+    longint      credit_edges[QUEUE_NUMBERS][$];
     ir_entry     released[$];
     ir_entry     held[$];
     ir_entry     pending[$];
@@ -425,6 +431,8 @@ package ir_model_pkg;
     longint      dropped;
     longint      popped;
     longint      delivered;
+    longint      unserved;
+    longint      queue_delivered[QUEUE_NUMBERS];
     longint      branch_resolved;
     longint      late_checks;
     longint      order_checks;
@@ -444,6 +452,8 @@ package ir_model_pkg;
       dropped = 0;
       popped = 0;
       delivered = 0;
+      unserved = 0;
+      foreach (queue_delivered[q]) queue_delivered[q] = 0;
       branch_resolved = 0;
       late_checks = 0;
       order_checks = 0;
@@ -912,6 +922,12 @@ package ir_model_pkg;
         fail($sformatf("transfer accepted while rst_n acts or the walk runs: %s", entry.text()));
         return;
       end
+      if (int'(qid) >= QUEUES) begin
+        dropped++;
+        unserved++;
+        counter[COUNT_DROP].add(now, 3);
+        return;
+      end
       credits[qid]--;
       if (credits[qid] < 0) begin
         held.push_back(entry);
@@ -1040,6 +1056,10 @@ package ir_model_pkg;
       ir_entry entry;
       q = int'(qid);
       pop_edge = now - 1;
+      if (q >= QUEUES) begin
+        fail($sformatf("in_credit_valid for queue %0d, which is not served with %0d queues", q, QUEUES));
+        return;
+      end
       credit_edges[q].push_back(now);
       if (credit_edges[q].size() > 8) void'(credit_edges[q].pop_front());
       if (walking) begin
@@ -1197,6 +1217,7 @@ package ir_model_pkg;
             void'(released.pop_front());
             last_out_transfer = now;
             delivered++;
+            queue_delivered[int'(entry.qid)]++;
           end
         end
       end

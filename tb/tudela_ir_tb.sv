@@ -4,6 +4,17 @@
 
 `timescale 1ns/1ps
 
+`ifndef IR_QUEUES
+`define IR_QUEUES 64
+`endif
+
+// Top of each size
+// The name is pasted from the size, so a size without a top of its own stops
+// the compile instead of testing the wrong design.
+`define IR_TOP_64 tudela_ir
+`define IR_TOP_48 tudela_ir_q48
+`define IR_TOP(size) `IR_TOP_``size
+
 module tudela_ir_tb;
   import ir_model_pkg::*;
 
@@ -48,7 +59,7 @@ module tudela_ir_tb;
   logic [9:0]   scan_in = 0;
   wire  [9:0]   scan_out;
 
-  tudela_ir dut (
+  `IR_TOP(`IR_QUEUES) dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .cfg_clk         (cfg_clk),
@@ -1099,7 +1110,7 @@ module tudela_ir_tb;
         int flow;
         flow = index - 1 + (offset + 12 + round) % 3;
         send(16 + next_queue, flow, 64, slot + offset);
-        next_queue = (next_queue + 1) % 48;
+        next_queue = (next_queue + 1) % (QUEUES - 16);
       end
       wait_released();
     end
@@ -1163,10 +1174,14 @@ module tudela_ir_tb;
     due = due_edge_of(stamp);
   endtask
 
+  // The stream fills queues 0 to QUEUES - 9, and the last eight queues hold
+  // the pops and primers.
   task automatic test_collide();
     real    enqueue_mfps, release_mfps;
     longint due;
-    int     iteration;
+    int     iteration, stream, pop_base;
+    stream = QUEUES - 8;
+    pop_base = QUEUES - 8;
     start_run(0);
     set_tod_step(1000);
     for (int flow = 50; flow < 53; flow++) configure_static(flow, 32'h0008_0000, 32'h0000_2A00);
@@ -1175,22 +1190,24 @@ module tudela_ir_tb;
     for (int round = 0; round < 24; round++) begin
       longint start;
       start = edge_count + 8;
-      send(48 + round % 8, 64 + round % 8, 64, start);
-      send(48 + round % 8, 72 + round % 8, 64, start + 1 + round / 8);
-      for (int q = 0; q < 40; q++) send(q, 80 + q, 64, start + 4 + round % 8 + q);
+      send(pop_base + round % 8, 64 + round % 8, 64, start);
+      send(pop_base + round % 8, 72 + round % 8, 64, start + 1 + round / 8);
+      for (int q = 0; q < stream; q++) send(q, 80 + q, 64, start + 4 + round % 8 + q);
       wait_released();
     end
 
     // engine slots taken by control accesses during such a stream
+    // A request reaches its slot about 20 edges after it is raised, so the
+    // requests spread over all but the last 20 edges of the stream.
     for (int round = 0; round < 12; round++) begin
       longint start;
       start = edge_count + 8;
-      send(48 + round % 8, 64 + round % 8, 64, start);
-      send(48 + round % 8, 72 + round % 8, 64, start + 1);
-      for (int q = 0; q < 44; q++) send(q, 80 + q, 64, start + 4 + q);
+      send(pop_base + round % 8, 64 + round % 8, 64, start);
+      send(pop_base + round % 8, 72 + round % 8, 64, start + 1);
+      for (int q = 0; q < stream; q++) send(q, 80 + q, 64, start + 4 + q);
       fork
         begin
-          while (edge_count < start + round * 4) @(tick);
+          while (edge_count < start + round * (stream - 20) / 12) @(tick);
           read_check(flow_addr(round, 2));
         end
         wait_released();
@@ -1205,7 +1222,7 @@ module tudela_ir_tb;
       for (int offset = -2; offset <= 4; offset++) begin
         int q, primer;
         q = 8 + iteration % 32;
-        primer = 48 + iteration % 8;
+        primer = pop_base + iteration % 8;
         wait_queue_empty(q);
         send(primer, 50, 64);
         send(q, 50, 64);
@@ -1230,15 +1247,15 @@ module tudela_ir_tb;
       for (int offset = -3; offset <= 3; offset++) begin
         int qa, qb;
         qa = 4 + (iteration % 20);
-        qb = 30 + (iteration % 16);
-        chain_head(50, 56 + iteration % 4, qa, due);
+        qb = 24 + (iteration % 16);
+        chain_head(50, pop_base + iteration % 4, qa, due);
         if (variant == 0) begin
           send(qa, 130 + iteration % 8, 64);
-          send(60, 52, 64, due + offset - 21);
+          send(pop_base + 4, 52, 64, due + offset - 21);
           send(qb, 52, 64, due + offset);
         end else begin
           send(qa, 51, 64);
-          send(61, 51, 64, due - 21);
+          send(pop_base + 5, 51, 64, due - 21);
           send(qb, 140 + iteration % 8, 64, due + offset);
         end
         wait_released();
@@ -1249,7 +1266,7 @@ module tudela_ir_tb;
     // the same under the sustained workload
     set_tod_step(longint'(period_ns * 1000.0));
     traffic_classes = 4'b1100;
-    traffic_queues = 64'h0FFF_FFFF_FFFF_0000;
+    traffic_queues = ((64'd1 << (QUEUES - 4)) - 64'd1) & ~64'hFFFF;
     traffic_percent = 100;
     ready_mode = READY_RANDOM;
     ready_percent = 97;
@@ -1261,7 +1278,7 @@ module tudela_ir_tb;
       int          qa, qb, primer;
       qa = 4 + i % 6;
       qb = 10 + i % 6;
-      primer = 60 + i % 4;
+      primer = QUEUES - 4 + i % 4;
       wait_queue_empty(primer);
       wait_queue_empty(qa);
       send(primer, 50, 64);
@@ -1305,10 +1322,10 @@ module tudela_ir_tb;
       configure_static(60, 32'h0008_0000, 32'h0000_2A00);
       for (int j = 0; j < 16; j++) begin
         int q;
-        q = random_below(48);
+        q = random_below(QUEUES - 16);
         send(q, 128 + q + 64 * random_below(2), 64 + random_below(1400));
       end
-      for (int j = 0; j < 5; j++) send(48 + j, 60, 64);
+      for (int j = 0; j < 5; j++) send(QUEUES - 16 + j, 60, 64);
       wait_released();
       read_check(ADDR_ENQ);
     end
@@ -1420,7 +1437,9 @@ module tudela_ir_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_credits();
-    real enqueue_mfps, release_mfps;
+    real    enqueue_mfps, release_mfps;
+    longint unserved_before;
+    int     unserved_expected;
     start_run(0);
     length_limit[5] = 1000;
 
@@ -1458,6 +1477,26 @@ module tudela_ir_tb;
     wait_edges(20);
     read_check(ADDR_DROP);
 
+    // class 3 of every port, sent without credits
+    // With 48 queues each is dropped, counted in DROP_COUNT and returns no
+    // credit; with 64 each is served.
+    unserved_before = model.unserved;
+    unserved_expected = 0;
+    for (int port = 0; port < 16; port++) begin
+      send(48 + port, 160 + port, 64, 0, 1);
+      if (48 + port >= QUEUES) unserved_expected++;
+    end
+    wait_sent();
+    wait_edges(40);
+    read_check(ADDR_DROP);
+    read_check(ADDR_ENQ);
+    for (int port = 0; port < 16; port++) read_check(ADDR_QCOUNT + 16'(4 * (48 + port)));
+    wait_released();
+    wait_edges(40);
+    if (model.unserved - unserved_before != unserved_expected)
+      model.fail($sformatf("%0d of 16 class-3 descriptors met no queue, expected %0d", model.unserved - unserved_before,
+                           unserved_expected));
+
     // one queue in each macro on the same rows, so that reads and writes of
     // different macros meet on one row
     traffic_queues = 64'h0101_0101_0101_0101;
@@ -1477,6 +1516,11 @@ module tudela_ir_tb;
     read_check(ADDR_QCOUNT + 16'd252);
     ready_mode = READY_HIGH;
     wait_released();
+
+    // every served queue carried traffic, ports 12 to 15 included
+    for (int q = 0; q < QUEUES; q++)
+      if (model.queue_delivered[q] == 0)
+        model.fail($sformatf("queue %0d (class %0d, port %0d) delivered nothing", q, q / 16, q % 16));
     finish_run(1);
   endtask
 
@@ -1487,6 +1531,7 @@ module tudela_ir_tb;
   task automatic test_control();
     logic [31:0] value;
     logic [27:0] now_tod;
+    int          full_queue;
     start_run(0);
 
     // identification and reserved addresses
@@ -1569,17 +1614,19 @@ module tudela_ir_tb;
     wait_edges(30);
     read_check(ADDR_CLAMP);
 
-    // a descriptor sent without a credit into a full queue
+    // a descriptor sent without a credit into a full queue, port 2 of the
+    // highest class
+    full_queue = 16 * (QUEUES / 16 - 1) + 2;
     now_tod = 28'(tod_ps / 1000);
     configure_dynamic(31, {now_tod + 28'h100_0000, 8'd0}, now_tod + 28'h100_0000);
-    for (int i = 0; i < 16; i++) send(50, 31, 64);
+    for (int i = 0; i < 16; i++) send(full_queue, 31, 64);
     wait_sent();
     wait_edges(20);
-    send(50, 31, 64, 0, 1);
+    send(full_queue, 31, 64, 0, 1);
     wait_sent();
     wait_edges(20);
     read_check(ADDR_DROP);
-    for (int q = 0; q < QUEUES; q++) read_check(ADDR_QCOUNT + 16'(4 * q));
+    for (int q = 0; q < QUEUE_NUMBERS; q++) read_check(ADDR_QCOUNT + 16'(4 * q));
     read_check(ADDR_QCOUNT + 16'd252);
 
     // clear every counter
@@ -1624,7 +1671,7 @@ module tudela_ir_tb;
           end else if (choice < 75) begin
             read_check(flow_addr(random_below(FLOWS), random_below(4)));
           end else if (choice < 90) begin
-            read_check(ADDR_QCOUNT + 16'(4 * random_below(QUEUES)));
+            read_check(ADDR_QCOUNT + 16'(4 * random_below(QUEUE_NUMBERS)));
           end else begin
             read_check(ADDR_CLAMP + 16'(4 * random_below(5)));
           end
