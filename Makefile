@@ -380,6 +380,28 @@ report-layout-bad: $(PLACED)
 
 checks-bad: check-floorplan-bad check-scan-bad check-xprop-bad report-layout-bad
 
+# The bench built for 48 queues around tests/cases/class3_bad.sv, a
+# tudela_ir_q48 that serves 64 queues, must fail its credits run on class 3
+BENCH_BAD := $(CHECKS)/bench/class3_bad
+
+.PHONY: bench-class3-bad
+bench-class3-bad:
+	@rm -rf $(BENCH_BAD) && mkdir -p $(BENCH_BAD)
+	$(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); from check_scan import clock_gate_model; \
+	    print(clock_gate_model("ICGx2_ASAP7_75t_R"))' > $(BENCH_BAD)/cells.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DIR_QUEUES=48 \
+	    --top-module tudela_ir_tb --Mdir $(BENCH_BAD)/obj -o bench --build-jobs 4 \
+	    $(BENCH_BAD)/cells.sv models/fakeregfile_128x64.sv $(filter-out rtl/tudela_ir_q48.sv,$(RTL_FILES)) \
+	    tests/cases/class3_bad.sv tb/ir_model_pkg.sv tb/tudela_ir_tb.sv > $(BENCH_BAD)/build.log 2>&1
+	@$(BENCH_BAD)/obj/bench +test=credits +period_ns=1.25 > $(BENCH_BAD)/run.log 2>&1 || true; \
+	if grep -q "^BENCH PASS" $(BENCH_BAD)/run.log; then \
+	    echo "the bench passed a top that serves class 3"; exit 1; \
+	elif grep -q "^BENCH FAIL" $(BENCH_BAD)/run.log && grep -q "which is not served with 48 queues" $(BENCH_BAD)/run.log; then \
+	    grep -m 4 "^ERROR" $(BENCH_BAD)/run.log; echo "the bench failed the top that serves class 3, as it must"; \
+	else \
+	    tail -5 $(BENCH_BAD)/run.log; echo "the bench failed for another reason"; exit 1; \
+	fi
+
 # Slew, insertion delay and skew of every clock tree on the final layout
 FINAL_DB ?= $(B)/6_final.odb
 
