@@ -1337,8 +1337,9 @@ module tudela_ir_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_refresh();
-    logic [27:0] t0;
+    logic [27:0] t0, bound;
     longint      pulse_edge, start_edge;
+    int          flow_ahead;
     start_run(0);
     set_tod_step(1000);
     for (int flow = 8; flow < 12; flow++) begin
@@ -1373,6 +1374,18 @@ module tudela_ir_tb;
     read_check(flow_addr(12, 2));
     read_check(flow_addr(13, 3));
     read_check(flow_addr(2, 3));
+
+    // G and BE 2^20 ns after the refresh bound, which must keep them
+    // The time of day is held so that the bound at the refresh is known to
+    // the ns: the compare then sits one carry from moving G.
+    set_tod_step(0);
+    flow_ahead = int'((edge_count - walk_done_edge) / 256) + 3;
+    bound = 28'(tod_ps / 1000) - WINDOW_25;
+    configure_dynamic(flow_ahead, {bound + 28'h10_0000, 8'd0}, bound + 28'h10_0000);
+    while (edge_count < walk_done_edge + 256 * (flow_ahead + 1) + 40) @(tick);
+    read_check(flow_addr(flow_ahead, 3));
+    read_check(flow_addr(flow_ahead, 2));
+    set_tod_step(longint'(period_ns * 1000.0));
     finish_run(1);
   endtask
 
