@@ -1627,6 +1627,19 @@ module tudela_ir_tb;
     wait_edges(30);
     read_check(ADDR_CLAMP);
 
+    // a stamp clamped by a group time beyond the limit
+    // With a rate of 0 and a burst of exactly 2^21 ns, BE' is the limit less
+    // 2^21 ns, and one wrong bit in the sign of D - B gives the limit itself.
+    configure_static(32, 32'h0, 32'h2000_0000);
+    now_tod = 28'(tod_ps / 1000);
+    configure_dynamic(32, {now_tod, 8'd0}, now_tod + WINDOW_26 + 28'h10_0000);
+    send(46, 32, 64);
+    wait_sent();
+    wait_edges(30);
+    read_check(flow_addr(32, 2));
+    read_check(flow_addr(32, 3));
+    read_check(ADDR_CLAMP);
+
     // a descriptor sent without a credit into a full queue, port 2 of the
     // highest class
     full_queue = 16 * (QUEUES / 16 - 1) + 2;
