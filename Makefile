@@ -287,7 +287,7 @@ test-flow: $(B)/3_1_place_global.odb
 	$(MAKE) check-scan SCAN_NETLIST=$(B)/netlists/3_1_place_global.v
 
 check-floorplan: $(PLACED)
-	PLACED_DB=$(PLACED) $(OR_RUN) scripts/check_floorplan.tcl
+	PLACED_DB=$(PLACED) $(call OR_STAGE,scripts/check_floorplan.tcl)
 
 # A database with a turned macro and two swapped bus bits, and one with a chain
 # that crosses a clock and one that ends on a synchronizer, must fail the check
@@ -296,7 +296,7 @@ check-floorplan-bad: $(PLACED)
 	PLACED_DB=$(PLACED) BAD_DB=$(B)/cases/floorplan_bad.odb $(OR_RUN) tests/cases/floorplan_bad.tcl
 	PLACED_DB=$(PLACED) BAD_DB=$(B)/cases/chains_bad.odb $(OR_RUN) tests/cases/chains_bad.tcl
 	@for case in floorplan_bad chains_bad; do \
-	    if PLACED_DB=$(B)/cases/$$case.odb $(OR_RUN) scripts/check_floorplan.tcl > $(B)/cases/$$case.log 2>&1; then \
+	    if PLACED_DB=$(B)/cases/$$case.odb $(call OR_STAGE,scripts/check_floorplan.tcl) > $(B)/cases/$$case.log 2>&1; then \
 	        echo "check_floorplan passed $$case"; exit 1; \
 	    elif grep -q "^check_floorplan: [0-9]* misses" $(B)/cases/$$case.log; then \
 	        grep "^MISS" $(B)/cases/$$case.log; echo "check_floorplan failed $$case, as it must"; \
@@ -321,16 +321,17 @@ $(B)/netlists/%.v: $(B)/%.odb
 SCAN_NETLIST ?= $(B)/netlists/3_place.v
 
 check-scan: $(SCAN_NETLIST) $(B)/kit/unpacked
-	$(PYTHON) scripts/check_scan.py $(SCAN_NETLIST) --kit $(B)/kit --work $(CHECKS)/scan/$(notdir $(basename $(SCAN_NETLIST)))
+	$(PYTHON) scripts/check_scan.py $(SCAN_NETLIST) --top $(DESIGN) --kit $(B)/kit \
+	    --work $(CHECKS)/scan/$(notdir $(basename $(SCAN_NETLIST)))
 
 # Four-state simulation of the RTL and of each netlist listed
 XPROP_NETLISTS ?= $(B)/1_synth.v
 
 check-xprop: $(XPROP_NETLISTS) $(B)/kit/unpacked
-	$(PYTHON) scripts/check_xprop.py --work $(CHECKS)/xprop/rtl
+	$(PYTHON) scripts/check_xprop.py --design $(DESIGN_JSON) --work $(CHECKS)/xprop/rtl
 	@for netlist in $(XPROP_NETLISTS); do \
 	    echo "== $$netlist"; \
-	    $(PYTHON) scripts/check_xprop.py --work $(CHECKS)/xprop/$$(basename $$netlist .v) \
+	    $(PYTHON) scripts/check_xprop.py --design $(DESIGN_JSON) --work $(CHECKS)/xprop/$$(basename $$netlist .v) \
 	        --netlist $$netlist --kit $(B)/kit || exit 1; \
 	done
 
@@ -341,10 +342,10 @@ LAYOUT_DB     ?= $(PLACED)
 LAYOUT_SPEF   ?=
 LAYOUT_PERIOD ?=
 
-report-layout: $(LAYOUT_DB)
+report-layout: $(LAYOUT_DB) $(B)/kit/unpacked
 	@status=0; \
-	PLACED_DB=$(LAYOUT_DB) $(OR_RUN) scripts/check_floorplan.tcl || status=1; \
-	PLACED_DB=$(LAYOUT_DB) SPEF=$(LAYOUT_SPEF) LAYOUT_PERIOD=$(LAYOUT_PERIOD) $(OR_RUN) scripts/report_layout.tcl || status=1; \
+	PLACED_DB=$(LAYOUT_DB) $(call OR_STAGE,scripts/check_floorplan.tcl) || status=1; \
+	PLACED_DB=$(LAYOUT_DB) SPEF=$(LAYOUT_SPEF) LAYOUT_PERIOD=$(LAYOUT_PERIOD) $(call OR_STAGE,scripts/report_layout.tcl) || status=1; \
 	exit $$status
 
 # Each check must fail on its bad input under tests/cases, and fail as a check
@@ -353,7 +354,7 @@ check-scan-bad: $(PLACED) $(B)/kit/unpacked
 	@mkdir -p $(B)/cases
 	PLACED_DB=$(PLACED) BAD_DB=$(B)/cases/scan_bad.odb $(OR_RUN) tests/cases/scan_bad.tcl
 	PLACED_DB=$(B)/cases/scan_bad.odb NETLIST=$(B)/cases/scan_bad.v $(OR_RUN) scripts/write_netlist.tcl
-	@status=0; $(PYTHON) scripts/check_scan.py $(B)/cases/scan_bad.v --kit $(B)/kit \
+	@status=0; $(PYTHON) scripts/check_scan.py $(B)/cases/scan_bad.v --top $(DESIGN) --kit $(B)/kit \
 	    --work $(CHECKS)/scan/bad || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check_scan failed the bad netlist, as it must"; \
 	else echo "check_scan gave status $$status on the bad netlist, 1 expected"; exit 1; fi

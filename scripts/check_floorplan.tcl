@@ -2,7 +2,8 @@
 # check_floorplan.tcl - placed design against the floorplan and scan targets
 # =============================================================================
 
-# PLACED_DB=build/tudela_ir/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# PLACED_DB=build/tudela_ir/3_place.odb QUEUES=64 openroad -no_init -exit scripts/check_floorplan.tcl
+# A level with settings of its own runs it through flow/level.tcl, as make does.
 
 source flow/settings.tcl
 read_db $::env(PLACED_DB)
@@ -179,10 +180,42 @@ foreach inst $cells {
 if {[llength $intruders]} {
     miss "[llength $intruders] cells within $macro_keepout um of a macro, first [lrange $intruders 0 4]"
 }
-if {[llength $macros] != 12} {
-    miss "[llength $macros] macros, 12 expected"
+
+# One queue macro for every eight queues and four flow macros, the south row
+# holding the first half of each kind, queue macros west of flow macros
+set queues [expr {[info exists ::env(QUEUES)] && $::env(QUEUES) ne "" ? $::env(QUEUES) : 64}]
+set queue_macros [expr {$queues / 8}]
+set flow_macros 4
+set macro_total [expr {$queue_macros + $flow_macros}]
+set south_queue [expr {$queue_macros / 2}]
+set planned_rows [dict create \
+    south [concat [lrepeat $south_queue queue] [lrepeat [expr {$flow_macros / 2}] flow]] \
+    north [concat [lrepeat [expr {$queue_macros - $south_queue}] queue] [lrepeat [expr {$flow_macros - $flow_macros / 2}] flow]]]
+
+set macro_rows [dict create south {} north {}]
+foreach inst $macros {
+    set name [$inst getName]
+    if {[string match -nocase $queue_macro_pattern $name]} {
+        set kind queue
+    } elseif {[string match -nocase $flow_macro_pattern $name]} {
+        set kind flow
+    } else {
+        miss "$name is neither a queue nor a flow macro"
+        continue
+    }
+    set row [expr {[[$inst getBBox] yMin] == [$core yMin] ? "south" : "north"}]
+    dict lappend macro_rows $row [list [[$inst getBBox] xMin] $kind]
+}
+dict for {row planned} $planned_rows {
+    set kinds [lmap entry [lsort -integer -index 0 [dict get $macro_rows $row]] {lindex $entry 1}]
+    if {$kinds ne $planned} {
+        miss "$row row holds [join $kinds {, }] from west to east, $queues queues need [join $planned {, }]"
+    }
+}
+if {[llength $macros] != $macro_total} {
+    miss "[llength $macros] macros, $macro_total expected at $queues queues"
 } elseif {[llength $misses] == $macro_misses} {
-    pass "12 macros, R0 or MX, flush with their edge, pins west, channels and keep-outs kept"
+    pass "$macro_total macros in two rows, queue macros west, R0 or MX, flush with their edge, pins west, channels and keep-outs kept"
 }
 
 # =============================================================================

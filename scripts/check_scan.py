@@ -5,7 +5,7 @@
 
 """Traces the scan chains of a gate netlist and shifts a pattern through each.
 
-    scripts/check_scan.py NETLIST --kit KIT_DIR --work DIR
+    scripts/check_scan.py NETLIST --top MODULE --kit KIT_DIR --work DIR
 
 The chains are traced back from every scan_out through buffers, inverters and
 QN-to-SI hops. The cells that can reach a scan_out while scan_en and test_mode
@@ -413,7 +413,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--kit", required=True, help="folder of the unpacked kit Liberty")
     parser.add_argument("--work", required=True, help="scratch folder")
-    parser.add_argument("--top", default="tudela_ir")
+    parser.add_argument("--top", required=True, help="top module of the netlist, the level's design name")
     parser.add_argument("--jobs", default="4")
     options = parser.parse_args()
 
@@ -489,6 +489,7 @@ def main():
                       f"+domain{chain}={DOMAINS[found['clocks'][0]]}"]
     compile_command = [
         "verilator", "--binary", "--timing", "-O1", "-j", options.jobs, "--top-module", "scan_shift_tb",
+        f"+define+IR_TOP={options.top}",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-LATCH",
         "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
         "--Mdir", build, "-o", "scan_shift",

@@ -5,11 +5,13 @@
 
 """Runs scripts/xprop_tb.sv in Icarus on the RTL or on a gate netlist.
 
-    scripts/check_xprop.py --work DIR                              the RTL of design.json
-    scripts/check_xprop.py --work DIR --netlist FILE --kit KIT_DIR  a netlist, with Liberty cell models
+    scripts/check_xprop.py --work DIR [--design FILE]                              the RTL of a design file
+    scripts/check_xprop.py --work DIR [--design FILE] --netlist FILE --kit KIT_DIR  a netlist of it
 
-Every register starts unknown. The check fails when a control output, or the
-data that it qualifies, is unknown after its domain's reset has acted.
+The design file (design.json by default) gives the RTL and the top module, and
+a netlist is simulated with Liberty cell models. Every register starts
+unknown. The check fails when a control output, or the data that it
+qualifies, is unknown after its domain's reset has acted.
 """
 
 import argparse
@@ -46,6 +48,8 @@ def main():
         fail(f"no {options.design}")
     with open(options.design) as handle:
         design = json.load(handle)
+    if "top" not in design:
+        fail(f"{options.design} names no top module")
     os.makedirs(options.work, exist_ok=True)
     script = os.path.dirname(os.path.abspath(__file__))
     started = time.time()
@@ -81,7 +85,7 @@ def main():
         handle.write("".join(extra))
 
     image = os.path.join(options.work, "xprop.vvp")
-    command = ["iverilog", "-g2012", "-o", image, "-s", "xprop_tb",
+    command = ["iverilog", "-g2012", "-o", image, "-s", "xprop_tb", f"-DIR_TOP={design['top']}",
                os.path.join(script, "xprop_tb.sv"), options.macro_model, cells] + sources
     log = os.path.join(options.work, "iverilog.log")
     with open(log, "w") as handle:

@@ -4,7 +4,8 @@
 
 # PLACED_DB=build/tudela_ir/6_final.odb SPEF=build/tudela_ir/6_final.spef \
 #     openroad -no_init -exit scripts/report_layout.tcl
-# Without SPEF the parasitics are estimated from placement.
+# Without SPEF the parasitics are estimated from placement. A level with
+# settings of its own runs it through flow/level.tcl, as make does.
 
 source flow/settings.tcl
 suppress_message STA 1212
@@ -21,8 +22,8 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
-# The period is the level's own: LAYOUT_PERIOD in ps, the base's sign-off
-# period without it
+# The period is the level's own: LAYOUT_PERIOD in ps, the sign-off period of
+# the level's settings without it
 set period_ps [expr {[info exists ::env(LAYOUT_PERIOD)] && $::env(LAYOUT_PERIOD) ne "" ?
                      $::env(LAYOUT_PERIOD) : $signoff_period_ps}]
 

@@ -4,7 +4,8 @@
 
 // Chain figures come as plusargs from check_scan.py: +lengthK, +parityK (1 when
 // the chain inverts) and +domainK (0 clk, 1 bus_clk, 2 cfg_clk). Each clock is
-// pulsed alone, so a chain that moves on another clock fails too.
+// pulsed alone, so a chain that moves on another clock fails too. The netlist's
+// top module comes as the define IR_TOP, which has no default.
 
 `timescale 1ns / 1ps
 
@@ -31,7 +32,7 @@ module scan_shift_tb;
   wire  [511:0] bus_out_data;
   wire  [31:0]  bus_out_side;
 
-  tudela_ir dut (
+  `IR_TOP dut (
     .clk             (clk),
     .rst_n           (1'b1),
     .cfg_clk         (cfg_clk),

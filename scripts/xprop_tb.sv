@@ -6,7 +6,8 @@
 // qualifies are driven unknown (in_desc and in_qid while in_valid is low, the
 // control fields while ctl_req is low, scan_in always). From the third edge of
 // its clock after a reset pin falls, no control output of that domain may be
-// unknown, nor the data that a valid output qualifies.
+// unknown, nor the data that a valid output qualifies. The top module comes as
+// the define IR_TOP, which has no default.
 
 `timescale 1ps / 1ps
 
@@ -47,7 +48,7 @@ module xprop_tb;
   wire  [31:0]  bus_out_side;
   wire  [9:0]   scan_out;
 
-  tudela_ir dut (
+  `IR_TOP dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .cfg_clk         (cfg_clk),
@@ -166,7 +167,9 @@ module xprop_tb;
   // ===========================================================================
 
   // Descriptors to a few queues, at most eight outstanding in each, with the
-  // arrival at the time of day so that each is due at once
+  // arrival at the time of day so that each is due at once. With 48 queues,
+  // queues 48 to 59 are class 3, whose descriptors are dropped without a
+  // credit, so each takes eight after a reset and the drop path is exercised.
   int outstanding [64];
   bit traffic = 1'b0;
 
