@@ -266,20 +266,28 @@ PYTHON ?= python3
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad report-layout report-layout-bad checks-bad
 .PHONY: check-clock-tree check-clock-tree-bad check-eco-size check-eco-size-bad check-frozen-shapes check-frozen-shapes-bad
 
-# Continuous integration: the bench, its coverage and mutants on the RTL, then the flow through global
-# placement with the early sign-off of its database, the floorplan and chain check and the
-# shift simulation, and the four-state simulation of the RTL and the synthesized netlist.
-# All parts run, and the test fails if any does.
+# Continuous integration of the base and of the 48-queue derivative: for each, the bench, its
+# coverage and mutants on the RTL, then the flow through global placement with the early
+# sign-off of its database, the floorplan and chain check and the shift simulation, and the
+# four-state simulation of the RTL and the synthesized netlist. All parts run, and the test
+# fails if any does.
 test:
 	@failed=""; \
 	$(MAKE) test-bench || failed="$$failed bench"; \
 	$(MAKE) test-flow || failed="$$failed flow"; \
 	$(MAKE) check-xprop || failed="$$failed xprop"; \
+	$(MAKE) q48-test-bench || failed="$$failed q48-bench"; \
+	$(MAKE) q48-test-flow || failed="$$failed q48-flow"; \
+	$(MAKE) q48-check-xprop || failed="$$failed q48-xprop"; \
 	if [ -n "$$failed" ]; then echo "test failed:$$failed"; exit 1; fi; \
 	echo "test passed"
 
+# Each level's bench run in a folder of its own: ci for the base, ci_q48 for
+# the derivative
+CI_OUT ?= build/signoff/ci$(patsubst tudela_ir%,%,$(DESIGN))
+
 test-bench:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)
 
 test-flow: $(B)/3_1_place_global.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(B)/3_1_place_global.odb
