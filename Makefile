@@ -266,20 +266,28 @@ PYTHON ?= python3
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad report-layout report-layout-bad checks-bad
 .PHONY: check-clock-tree check-clock-tree-bad check-eco-size check-eco-size-bad check-frozen-shapes check-frozen-shapes-bad
 
-# Continuous integration: the bench, its coverage and mutants on the RTL, then the flow through global
-# placement with the early sign-off of its database, the floorplan and chain check and the
-# shift simulation, and the four-state simulation of the RTL and the synthesized netlist.
-# All parts run, and the test fails if any does.
+# Continuous integration of the base and of the 48-queue derivative: for each, the bench, its
+# coverage and mutants on the RTL, then the flow through global placement with the early
+# sign-off of its database, the floorplan and chain check and the shift simulation, and the
+# four-state simulation of the RTL and the synthesized netlist. All parts run, and the test
+# fails if any does.
 test:
 	@failed=""; \
 	$(MAKE) test-bench || failed="$$failed bench"; \
 	$(MAKE) test-flow || failed="$$failed flow"; \
 	$(MAKE) check-xprop || failed="$$failed xprop"; \
+	$(MAKE) q48-test-bench || failed="$$failed q48-bench"; \
+	$(MAKE) q48-test-flow || failed="$$failed q48-flow"; \
+	$(MAKE) q48-check-xprop || failed="$$failed q48-xprop"; \
 	if [ -n "$$failed" ]; then echo "test failed:$$failed"; exit 1; fi; \
 	echo "test passed"
 
+# Each level's bench run in a folder of its own: ci for the base, ci_q48 for
+# the derivative
+CI_OUT ?= build/signoff/ci$(patsubst tudela_ir%,%,$(DESIGN))
+
 test-bench:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)
 
 test-flow: $(B)/3_1_place_global.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(B)/3_1_place_global.odb
@@ -287,7 +295,7 @@ test-flow: $(B)/3_1_place_global.odb
 	$(MAKE) check-scan SCAN_NETLIST=$(B)/netlists/3_1_place_global.v
 
 check-floorplan: $(PLACED)
-	PLACED_DB=$(PLACED) $(OR_RUN) scripts/check_floorplan.tcl
+	PLACED_DB=$(PLACED) $(call OR_STAGE,scripts/check_floorplan.tcl)
 
 # A database with a turned macro and two swapped bus bits, and one with a chain
 # that crosses a clock and one that ends on a synchronizer, must fail the check
@@ -296,7 +304,7 @@ check-floorplan-bad: $(PLACED)
 	PLACED_DB=$(PLACED) BAD_DB=$(B)/cases/floorplan_bad.odb $(OR_RUN) tests/cases/floorplan_bad.tcl
 	PLACED_DB=$(PLACED) BAD_DB=$(B)/cases/chains_bad.odb $(OR_RUN) tests/cases/chains_bad.tcl
 	@for case in floorplan_bad chains_bad; do \
-	    if PLACED_DB=$(B)/cases/$$case.odb $(OR_RUN) scripts/check_floorplan.tcl > $(B)/cases/$$case.log 2>&1; then \
+	    if PLACED_DB=$(B)/cases/$$case.odb $(call OR_STAGE,scripts/check_floorplan.tcl) > $(B)/cases/$$case.log 2>&1; then \
 	        echo "check_floorplan passed $$case"; exit 1; \
 	    elif grep -q "^check_floorplan: [0-9]* misses" $(B)/cases/$$case.log; then \
 	        grep "^MISS" $(B)/cases/$$case.log; echo "check_floorplan failed $$case, as it must"; \
@@ -321,16 +329,17 @@ $(B)/netlists/%.v: $(B)/%.odb
 SCAN_NETLIST ?= $(B)/netlists/3_place.v
 
 check-scan: $(SCAN_NETLIST) $(B)/kit/unpacked
-	$(PYTHON) scripts/check_scan.py $(SCAN_NETLIST) --kit $(B)/kit --work $(CHECKS)/scan/$(notdir $(basename $(SCAN_NETLIST)))
+	$(PYTHON) scripts/check_scan.py $(SCAN_NETLIST) --top $(DESIGN) --kit $(B)/kit \
+	    --work $(CHECKS)/scan/$(notdir $(basename $(SCAN_NETLIST)))
 
 # Four-state simulation of the RTL and of each netlist listed
 XPROP_NETLISTS ?= $(B)/1_synth.v
 
 check-xprop: $(XPROP_NETLISTS) $(B)/kit/unpacked
-	$(PYTHON) scripts/check_xprop.py --work $(CHECKS)/xprop/rtl
+	$(PYTHON) scripts/check_xprop.py --design $(DESIGN_JSON) --work $(CHECKS)/xprop/rtl
 	@for netlist in $(XPROP_NETLISTS); do \
 	    echo "== $$netlist"; \
-	    $(PYTHON) scripts/check_xprop.py --work $(CHECKS)/xprop/$$(basename $$netlist .v) \
+	    $(PYTHON) scripts/check_xprop.py --design $(DESIGN_JSON) --work $(CHECKS)/xprop/$$(basename $$netlist .v) \
 	        --netlist $$netlist --kit $(B)/kit || exit 1; \
 	done
 
@@ -341,10 +350,10 @@ LAYOUT_DB     ?= $(PLACED)
 LAYOUT_SPEF   ?=
 LAYOUT_PERIOD ?=
 
-report-layout: $(LAYOUT_DB)
+report-layout: $(LAYOUT_DB) $(B)/kit/unpacked
 	@status=0; \
-	PLACED_DB=$(LAYOUT_DB) $(OR_RUN) scripts/check_floorplan.tcl || status=1; \
-	PLACED_DB=$(LAYOUT_DB) SPEF=$(LAYOUT_SPEF) LAYOUT_PERIOD=$(LAYOUT_PERIOD) $(OR_RUN) scripts/report_layout.tcl || status=1; \
+	PLACED_DB=$(LAYOUT_DB) $(call OR_STAGE,scripts/check_floorplan.tcl) || status=1; \
+	PLACED_DB=$(LAYOUT_DB) SPEF=$(LAYOUT_SPEF) LAYOUT_PERIOD=$(LAYOUT_PERIOD) $(call OR_STAGE,scripts/report_layout.tcl) || status=1; \
 	exit $$status
 
 # Each check must fail on its bad input under tests/cases, and fail as a check
@@ -353,7 +362,7 @@ check-scan-bad: $(PLACED) $(B)/kit/unpacked
 	@mkdir -p $(B)/cases
 	PLACED_DB=$(PLACED) BAD_DB=$(B)/cases/scan_bad.odb $(OR_RUN) tests/cases/scan_bad.tcl
 	PLACED_DB=$(B)/cases/scan_bad.odb NETLIST=$(B)/cases/scan_bad.v $(OR_RUN) scripts/write_netlist.tcl
-	@status=0; $(PYTHON) scripts/check_scan.py $(B)/cases/scan_bad.v --kit $(B)/kit \
+	@status=0; $(PYTHON) scripts/check_scan.py $(B)/cases/scan_bad.v --top $(DESIGN) --kit $(B)/kit \
 	    --work $(CHECKS)/scan/bad || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check_scan failed the bad netlist, as it must"; \
 	else echo "check_scan gave status $$status on the bad netlist, 1 expected"; exit 1; fi
