@@ -235,7 +235,7 @@ $(G)/7_views.done: $(G)/7_views.sha
 # =============================================================================
 
 .PHONY: all synth floorplan scan pdn place-global place cts route post-route finish eco g833 views
-all: views
+all: views q48
 synth:        $(B)/1_synth.v
 floorplan:    $(B)/2_1_floorplan.odb
 scan:         $(B)/2_2_scan.odb
@@ -478,9 +478,9 @@ check-frozen-shapes-bad: $(START_DB)
 # =============================================================================
 
 # The command, then the project's own scripts on the final netlist and layout,
-# first of the base, then of the 800 MHz ECO and then of the 833 MHz grade,
-# whose every round has its own run; every part runs, and the target fails if
-# any does. SIGNOFF_ARGS=--record
+# first of the base, then of the 800 MHz ECO, of the 833 MHz grade, whose
+# every round has its own run, and of the 48-queue derivative; every part runs,
+# and the target fails if any does. SIGNOFF_ARGS=--record
 # writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -503,6 +503,7 @@ signoff: all
 	$(MAKE) check-eco-size || failed="$$failed eco-size"; \
 	$(MAKE) check-frozen-shapes || failed="$$failed eco-frozen-shapes"; \
 	$(MAKE) signoff-g833 || failed="$$failed g833"; \
+	$(MAKE) q48-signoff-level || failed="$$failed q48"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # The 833 MHz grade: its rounds, views, the command on each round and the

@@ -597,3 +597,39 @@ Where two requests meet on one address or resource, the outcome is as in the tab
      - The clear wins.
    * - Counter or QUEUE_COUNT read during traffic
      - The value at one ``clk`` edge while the access is served. Which edge is free.
+
+13 The 48-queue derivative
+==========================
+
+``tudela_ir_q48`` is the block with ``QUEUES`` set to 48. It has the ports of section 2 with the same names,
+widths, clocks and timing, and every rule of this specification applies to it. The differences that can be seen
+at the ports are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``tudela_ir``
+     - ``tudela_ir_q48``
+   * - Queues served
+     - 64 (classes 0 to 3 of 16 ports)
+     - 48 (classes 0 to 2 of 16 ports)
+   * - Descriptor with ``in_qid`` 48 to 63
+     - enqueued
+     - dropped: never on ``out_*``, no credit, DROP_COUNT incremented
+   * - ``in_credit_qid`` and ``out_qid``
+     - 0 to 63
+     - 0 to 47
+   * - CONFIG
+     - 0x0000_0040
+     - 0x0000_0030
+   * - QUEUE_COUNT[q] for q of 48 to 63
+     - descriptors held in queue q
+     - 0
+   * - Descriptors held at most
+     - 1,024
+     - 768
+
+The queue manager of a three-class chip must keep class 3 unused, because its descriptors are lost without a
+credit. The flow table, its 256 flows, the eligibility rules, the control port and the through bus are the same.

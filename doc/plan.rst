@@ -578,3 +578,67 @@ SLVT the 250 cells that the most failing endpoints share and added one hold buff
 0.55%), for setup +10.4 ps at 1.2 ns, hold +2.1 ps at FF and SLVT share 0.70% (runs g02 and g03). ``make signoff``
 of commit 2a6a82e from an empty build folder (run r09) gave SIGNOFF PASS for the three levels, with base and ECO
 databases byte-equal to those of release 1.0.1. Release 1.1 carries all three.
+
+12 The 48-queue derivative
+==========================
+
+12.1 Level and size
+-------------------
+
+``tudela_ir_q48`` is the regulator for a chip variant whose radio units carry three traffic classes a port. Its
+top sets ``QUEUES`` to 48 on ``tudela_ir`` (instance ``u_ir``) and changes nothing else, so its ports, clocks,
+resets, modes, port budgets, pin edges and ten scan chains are those of the base. Queue numbers stay
+``{class[1:0], port[3:0]}``, so classes 0 to 2 of the 16 ports are queues 0 to 47, and a descriptor to class 3 is
+handled as the interface specification states for a queue number of ``QUEUES`` or more. With 48 queues the sorter
+has 48 cells, the head store 48 entries and the queue controller 48 counts, and the block contains ten macros: the
+queue macros Q0 to Q5 and the flow macros F0 to F3. It is a new implementation of the second stepping, signed off
+directly at 800 MHz (1.25 ns); the three released levels ship beside it unchanged.
+
+The first synthesis gave 40,762 cells and the ten macros, 4.5% over the estimate of about 39,000 (46,354 at
+64 queues). The first placed
+run (q01) had 42,662 cells and 44,710 after the clock tree and hold repair.
+
+12.2 Outline
+------------
+
+The rules of section 7.1 hold, with the area taken from the derivative's own first placed run (q01), which used an
+outline scaled from the base. Its cells took 6,773 um2 after placement and 7,088 um2 after the clock tree and hold
+repair, so the tree and repair added 315 um2. With 123 um2 of tap cells and ten macros of 8.36 x 33.6 um
+(2,809 um2), the core area is (6,773 + 315 + 123 + 2,809) / 0.53 = 18,905 um2, or 168.4 x 112.3 um at 1.5:1.
+Rounded to 8k + 4 rows, the core is 168.4 x 111.24 um (412 rows), and the die adds 2.16 um on each side. The
+project's layout report gives the utilization of the placed and routed runs in section 12.6.
+
+12.3 Floorplan
+--------------
+
+The macros stand in two rows of five along the south and north core edges, with the orientations, pin channels and
+keep-outs of section 7.2. Each row holds three queue macros at its west end and two flow macros east of them, next
+to the engine: Q0 to Q2, F0 and F1 in the south row and Q3 to Q5, F2 and F3 in the north row. A row of five is
+12 + 5 x 20.4 = 114 um from the west core edge to the keep-out of its last macro, which leaves about 20 um of logic
+west of the through-bus band of 35 um on the east side. The channel of logic between the rows is
+111.24 - 2 x (33.6 + 2) = 40.0 um high, against 53 um in the base. At global routing of the first placed run
+(q01, core 171.0 x 113.4 um) it had no overflow, with 38.2% of the M2 and 38.9% of the M3 capacity in use against
+38.7% and 38.9% in the base, so the smaller channel leaves the routing load of the base. The pins, the power grid
+and the structure of the ``clk`` and ``bus_clk`` trees are those of the base, found by the same queries.
+
+12.4 Timing targets
+-------------------
+
+The base's flow, which placed and repaired at 1.25 ns, ended 10.0 ps short of 1.25 ns after routing (run r07), with
+its worst paths in the state update, which 48 queues do not shorten. The derivative is therefore synthesized,
+placed and repaired against 1.2 ns, the lead over sign-off that the base had at 770 MHz, and its post-route repair
+at 1.2 ns keeps 50 ps of setup margin at 1.25 ns. SLVT cells stay below 22% of the cells, so that a later speed ECO
+has room. Every stage reports its timing at 1.2 ns and at 1.25 ns.
+
+12.5 Flow
+---------
+
+The stage scripts are shared. Each stage of the derivative runs through ``flow/level.tcl``, which reads the level's
+settings (``flow/tudela_ir_q48.tcl``: name, period targets and outline) right after the shared
+``flow/settings.tcl``, so that the files that the released levels' stamps hash stay byte-unchanged. The SDC is the
+base's, read with ``CLK_PERIOD`` at the level's period; its setup uncertainty of 39 ps on ``clk`` is more than the
+3% (37.5 ps) that the limits ask. ``make q48-TARGET`` runs any target of the Makefile for the derivative.
+
+Detailed routing, post-route repair, every ECO round and every sign-off run each take 18 to 24 GB, so the Makefile
+holds them to one at a time with a lock (``flock`` on ``build/.heavy.lock``), while synthesis through placement and
+the project's checks may run beside them.

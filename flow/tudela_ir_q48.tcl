@@ -32,10 +32,11 @@ set slvt_share_max    0.22
 # Outline
 # =============================================================================
 
-# Core area = (placed cells + tree and hold repair + taps + macros) / 0.53.
-# First estimate, before the derivative's first placed run: the base's
-# 8,090 um2 of placed cells and 700 um2 of tree and hold repair scaled by the
-# planned cell count (39,000 of 46,354), 120 um2 of taps and ten macros.
-set placed_cell_area 6800.0
-set tree_hold_area   600.0
-set tap_area         120.0
+# Core area = (cells after the tree and hold repair + taps + macros) / 0.53,
+# from the derivative's first placed run (q01): 6,773 um2 of placed cells and
+# 315 um2 more after the tree and hold repair, 123 um2 of taps and 2,809 um2 of
+# macros give 18,905 um2, so 168.4 by 112.3 um at 1.5:1, which the rows round
+# to 111.24 um (412 rows), leaving a logic channel of 40 um between the rows.
+set placed_cell_area 6773.0
+set tree_hold_area   315.0
+set tap_area         123.0
