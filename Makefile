@@ -387,7 +387,7 @@ report-layout-bad: $(PLACED)
 	    tail -5 $(B)/cases/layout_bad.log; echo "report-layout failed for another reason"; exit 1; \
 	fi
 
-checks-bad: check-floorplan-bad check-scan-bad check-xprop-bad report-layout-bad
+checks-bad: check-floorplan-bad check-scan-bad check-xprop-bad report-layout-bad bench-class3-bad
 
 # The bench built for 48 queues around tests/cases/class3_bad.sv, a
 # tudela_ir_q48 that serves 64 queues, must fail its credits run on class 3

@@ -135,3 +135,60 @@ Every finding is listed in the table below with its failing case, severity, fix 
      - A pop stopped in this way lowers ``in_ready`` for the next cycle, so the run of enqueue events breaks and the
        pop goes within 2 edges. The latency bounds state the 2 edges.
      - ``workload``, ``reset_alone``, ``credits``, ``random``
+
+2 Findings on the 48-queue derivative
+=====================================
+
+The plan of the 48-queue derivative (block specification, section 12) was reviewed before its implementation.
+Its findings are listed in the table below in the same form. The testbench runs every test at both sizes, so a
+test named here runs at 64 and at 48 queues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 33 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DV-1
+     - The base's flow places and repairs at 1.25 ns with no post-route setup margin and ended at -10.0 ps at
+       1.25 ns (run r07). Its worst paths are in the state update, which 48 queues do not shorten, so the same
+       flow would miss 800 MHz.
+     - high
+     - The derivative is synthesized, placed and repaired against 1.2 ns, so its post-route repair keeps 50 ps
+       of margin at 1.25 ns, and SLVT stays below 22% of the cells.
+     - runs q01 and q02 (timing at 1.2 and 1.25 ns at each stage), and the sign-off run of ``tudela_ir_q48``
+   * - DV-2
+     - ``collide`` sent to queues 48 to 63, which a 48-queue block drops without a credit, so the bench would
+       wait for releases that never come. Its loop with control accesses needs 52 queues.
+     - medium
+     - Every queue number that a test names is derived from the size, the stream of ``collide`` is ``QUEUES`` - 8
+       queues wide, and the model takes its size from the same define as the bench.
+     - all twelve runs at both sizes (run b02), ``credits``, ``make bench-class3-bad``
+   * - DV-3
+     - Settings for each level in ``flow/settings.tcl`` would change the inputs of every stage of the released
+       levels and rebuild them. The floorplan check expected twelve macros, and the scan and four-state benches
+       named ``tudela_ir``.
+     - medium
+     - The derivative's settings are read after the shared ones by ``flow/level.tcl``, the shared files stay
+       byte-unchanged, the floorplan check counts the macros from ``QUEUES``, and the benches take the top by a
+       define.
+     - run r10 (the release 1.1 build is up to date under the new scripts), ``make q48-check-floorplan-bad``
+   * - DV-4
+     - Post-route repair, ECO rounds and sign-off runs take 18 to 24 GB each, like detailed routing, and two of
+       them beside each other can exceed the 47 GB of the machine.
+     - medium
+     - The Makefile runs detailed routing, post-route repair, every ECO round and every sign-off run under one
+       lock, so only one runs at a time, while the lighter stages and checks run beside it.
+     - the derivative's runs q02 and its sign-off; a ``make signoff`` of all four levels from an empty folder is
+       still to be run
+   * - DV-5
+     - With a queue number of ``{port, class}``, queues 48 to 63 would be ports 12 to 15, whose traffic a 48-queue
+       block would drop.
+     - medium
+     - The queue number is ``{class[1:0], port[3:0]}`` (interface specification, section 3), so class 3 is the one
+       left out.
+     - ``credits`` at 48 queues (class 3 dropped, counted, no credit; ports 12 to 15 deliver in classes 0 to 2),
+       and ``make bench-class3-bad``
