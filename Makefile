@@ -154,10 +154,15 @@ $(B)/6_final.sha: $(SETTINGS) flow/finish.tcl flow/gds.tcl $(SDC) $(B)/5_3_post_
 $(B)/6_final.odb: $(B)/6_final.sha
 	$(call run_stage,6_final,$(call OR_STAGE,flow/finish.tcl))
 
-$(B)/7_views.sha: $(SETTINGS) flow/views.tcl scripts/write_pin_order.tcl $(SDC) $(B)/6_final.odb FORCE
+# The views stage starts a session for each corner, which a level with
+# settings of its own runs through flow/level_openroad
+LEVEL_CHILD := $(if $(LEVEL_SETTINGS),flow/level_openroad)
+
+$(B)/7_views.sha: $(SETTINGS) $(LEVEL_CHILD) flow/views.tcl scripts/write_pin_order.tcl $(SDC) $(B)/6_final.odb FORCE
 	$(stamp)
 $(B)/7_views.done: $(B)/7_views.sha
-	$(call run_stage,7_views,VIEW_PERIOD=$(LEVEL_PERIOD_PS) $(call OR_STAGE,flow/views.tcl))
+	$(call run_stage,7_views,VIEW_PERIOD=$(LEVEL_PERIOD_PS) \
+	    $(if $(LEVEL_CHILD),OPENROAD=$(LEVEL_CHILD) LEVEL_OPENROAD=$(OPENROAD)) $(call OR_STAGE,flow/views.tcl))
 	@touch $@
 
 # =============================================================================
