@@ -47,3 +47,19 @@ tudela_ir_g833,setup_slack_ns,0.010408
 tudela_ir_g833,synth_cells,46354
 tudela_ir_g833,timed_endpoints,44623
 tudela_ir_g833,wire_length_um,522579
+tudela_ir_q48,bench_cycles,4925
+tudela_ir_q48,bench_enqueue_mfps,746.6
+tudela_ir_q48,bench_release_mfps,713.4
+tudela_ir_q48,cell_area_um2,7091.7
+tudela_ir_q48,core_area_um2,18735.7
+tudela_ir_q48,die_area_um2,19962.5
+tudela_ir_q48,excepted_endpoints,3076
+tudela_ir_q48,exceptions,11
+tudela_ir_q48,hold_slack_ns,0.002064
+tudela_ir_q48,max_delays_ns,12.25
+tudela_ir_q48,period_ns,1.25
+tudela_ir_q48,power_mw,82.4837
+tudela_ir_q48,setup_slack_ns,0.03496
+tudela_ir_q48,synth_cells,40762
+tudela_ir_q48,timed_endpoints,37071
+tudela_ir_q48,wire_length_um,419505
