@@ -12,6 +12,8 @@ descriptors on the east edge. The port behaviour is specified in the interface s
 and budgets in the block specification.
 
 The block ships in three revisions: one for each stepping of the chip, and a faster grade of the second stepping.
+A derivative with 48 queues for a chip variant with three traffic classes a port is a product of its own, given
+in section 12.
 They have the same function, outline, macros, pins and power grid, so one LEF abstract and one pin order serve all
 three. They differ in their cells and therefore in their netlist, Liberty, SPEF and SDC. The revisions are listed
 in the table below.
@@ -324,3 +326,56 @@ each configuration. The views are listed in the table below.
      - the block's constraints in each mode, with the revision's ``clk`` period
    * - pin order
      - edge, layer, position and bit of every pin, written from the database
+
+12 The 48-queue derivative
+==========================
+
+``tudela_ir_q48`` is a product of its own for the chip variant whose radio units carry three traffic classes a
+port. It is the regulator with 48 queues, signed off at 800 MHz (1.25 ns) in an implementation of its own, with an
+outline, macros, pins, power grid and views that differ from those of ``tudela_ir``. Its ports, clocks, resets,
+modes, scan chains and port budgets are those of the base, and sections 1 to 10 apply to it except where this
+section gives other values. What differs at the ports is given in the interface specification, section 13. The
+queue manager must leave class 3 unused, because a descriptor for queues 48 to 63 is dropped without a credit.
+
+The figures of this section come from the sign-off of run q02 (``runs/q02_derivative_signoff.rst``), which gave
+SIGNOFF PASS at 1.25 ns, and are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - ``tudela_ir_q48``, run q02
+   * - outline
+     - die 172.746 x 115.56 um, core 2.16 um inside on every side
+   * - macros
+     - ten ``fakeregfile_128x64``: three queue and two flow macros on each of the north and south edges
+   * - setup at SS, 1.25 ns
+     - +35.0 ps
+   * - hold at FF and SS
+     - +2.1 ps and +17.1 ps
+   * - ``clk`` insertion delay SS, TT, FF
+     - 252.7, 187.6, 153.2 ps
+   * - ``bus_clk`` and ``cfg_clk`` insertion delay at SS
+     - 113.9 and 61.0 ps
+   * - skew between the port registers of one clock at SS
+     - 15.6 ps
+   * - static drop, worse rail (limit 3%)
+     - 0.74% (5.2 mV), estimate
+   * - power at TT in the sustained workload at 800 MHz
+     - 82.5 mW, 64.4 mW of it in the macros, estimate
+   * - scan chains 0 to 7, 8, 9
+     - 916 or 917, 1,090 and 87 flip-flops
+
+The pins keep the edges, layers and order of section 2, at positions of their own. The west pins lie from 42.3 to
+73.3 um at a pitch of 0.144 um and the east pins from 39.0 to 76.5 um at 0.528 um, over a logic channel that is
+40 um high. The through-bus pins lie from x = 133.7 to 169.7 um on the north and south edges, with bit N at the same
+x on both. The supply pins are 16 vertical M7 straps of each net, 0.544 um wide at a pitch of 10.8 um. The LEF
+abstract obstructs M1 to M7 over the whole outline, so chip routing may cross the block on M8 and above only.
+
+The port budgets are those of section 7 at 1.25 ns: 500 ps for ``in_*``, 625 ps for ``out_*`` and ``tod``, 450 ps
+for the through bus and 4,000 ps for the control port. ``make q48`` builds the derivative into
+``build/tudela_ir_q48/`` with its views in ``views/`` (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at
+each corner, SDC of each mode at 1.25 ns and pin order), and ``make q48-signoff-level`` signs it off with
+``signoff/tudela_ir_q48.toml``. The views of the derivative and those of the base must not be mixed, because the
+two blocks differ in outline and pin positions.

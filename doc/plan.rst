@@ -595,8 +595,7 @@ queue macros Q0 to Q5 and the flow macros F0 to F3. It is a new implementation o
 directly at 800 MHz (1.25 ns); the three released levels ship beside it unchanged.
 
 The first synthesis gave 40,762 cells and the ten macros, 4.5% over the estimate of about 39,000 (46,354 at
-64 queues). The first placed
-run (q01) had 42,662 cells and 44,710 after the clock tree and hold repair.
+64 queues). The first placed run (q01) had 42,662 cells and 44,710 after the clock tree and hold repair.
 
 12.2 Outline
 ------------
@@ -606,7 +605,7 @@ outline scaled from the base. Its cells took 6,773 um2 after placement and 7,088
 repair, so the tree and repair added 315 um2. With 123 um2 of tap cells and ten macros of 8.36 x 33.6 um
 (2,809 um2), the core area is (6,773 + 315 + 123 + 2,809) / 0.53 = 18,905 um2, or 168.4 x 112.3 um at 1.5:1.
 Rounded to 8k + 4 rows, the core is 168.4 x 111.24 um (412 rows), and the die adds 2.16 um on each side. The
-project's layout report gives the utilization of the placed and routed runs in section 12.6.
+project's layout report gives 53.5% for the routed run q02 with the tree and repair (section 12.6).
 
 12.3 Floorplan
 --------------
@@ -642,3 +641,45 @@ base's, read with ``CLK_PERIOD`` at the level's period; its setup uncertainty of
 Detailed routing, post-route repair, every ECO round and every sign-off run each take 18 to 24 GB, so the Makefile
 holds them to one at a time with a lock (``flock`` on ``build/.heavy.lock``), while synthesis through placement and
 the project's checks may run beside them.
+
+12.6 Status
+-----------
+
+Run q02 built the derivative with the outline of section 12.2, and its sign-off gave SIGNOFF PASS at 1.25 ns with
+every project check passing (``runs/q02_derivative_signoff.rst``). The placed runs met the lead of section 12.4
+with no SLVT cells, and the routed run kept +35.5 ps at 1.25 ns. The figures of the routed derivative are listed
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value (run q02)
+   * - cells, synthesized and routed
+     - 40,762 and 44,795, with ten macros
+   * - standard-cell area
+     - 7,091.7 um2
+   * - core outline and utilization with the tree and repair
+     - 168.4 x 111.24 um, 53.5% against 53%
+   * - setup slack at SS, 1.25 ns
+     - +35.0 ps, TNS 0
+   * - setup slack at SS, 1.2 ns (flow's final report)
+     - 0.0 ps, TNS 0
+   * - hold slack at FF and SS
+     - +2.1 ps and +17.1 ps
+   * - static drop
+     - 0.74%
+   * - power at TT, ``workload`` at 800 MHz
+     - 82.5 mW, 64.4 mW of it in the macros (estimate)
+   * - instances on paths under 50 ps of slack at 1.25 ns (project layout report)
+     - 40
+   * - SLVT share of cells
+     - 0.1%
+
+.. figure:: ../runs/q02_final.png
+
+   Routed derivative of run q02: queue macros Q0 to Q2 and Q3 to Q5 at the west end of the south and north rows,
+   flow macros F0 to F3 east of them, the logic channel between the rows and the through-bus band on the east
+   side.
+

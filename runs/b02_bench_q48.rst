@@ -129,6 +129,6 @@ Three mutants survive at 64 queues and two at 48. None was proved equivalent by 
 Not run
 =======
 
-Gate-level simulation and every check after the RTL were not run. ``make bench-class3-bad`` runs by hand and is
-not part of ``checks-bad`` or CI. The uncovered lines are the same at both sizes: the clamp branch of
+Gate-level simulation and every check after the RTL were not run. ``make bench-class3-bad`` ran by hand in this
+run; it has since been added to ``make checks-bad``, and it is not part of CI. The uncovered lines are the same at both sizes: the clamp branch of
 ``be_for_g`` in ``ir_elig.sv`` (line 738) and the test-mode arm of ``ir_reset_sync.sv``.

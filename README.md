@@ -7,7 +7,8 @@ that time in a 64-cell systolic sorter, and releases the earliest head to the eg
 day reaches it. A 544-bit bus from the packet buffer passes through the block on its own clock. The block is one
 flat level, `tudela_ir`, of 46,354 synthesized cells (51,416 routed) and twelve `fakeregfile_128x64` macros. It is
 signed off at 770 MHz, brought to 800 MHz by a timing ECO on the frozen routed database (`tudela_ir_eco`), and to
-833 MHz by a further ECO round of that revision (`tudela_ir_g833`).
+833 MHz by a further ECO round of that revision (`tudela_ir_g833`). A derivative with 48 queues (16 ports by 3
+classes) and ten macros, `tudela_ir_q48`, is implemented on its own and signed off at 800 MHz.
 
 ![Routed layout, run r07](runs/r07_final.png)
 
@@ -45,6 +46,31 @@ otherwise.
 | ECO size | at most 4% of instances, SLVT at most 28% | ECO: 29 cells resized (threshold swaps) and 1 buffer added, none removed or moved: 30 of 51,416, 0.06%. Grade, all rounds: 279 resized and 2 added, 281 of 51,416, 0.55% (limit 2,056; project ECO size check) | e03, g03 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes, gate-level runs pass on every netlist, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants | r09, e03, g03 |
 
+### The 48-queue derivative
+
+The derivative's figures come from its flow run q02 (settings of commit fa57443) and its sign-off with `make
+q48-signoff-level SIGNOFF_ARGS=--record` from commit 555bee5 on that build (`runs/q02_derivative_signoff.rst`),
+which gave **SIGNOFF PASS** for `tudela_ir_q48` (28 checks passed) with every project check passing. Its bench
+figures are those of run b02 (commit 4b03eac). The released levels' figures above hold unchanged beside it: the
+files that their stamps hash are byte-unchanged, and the release 1.1 build stays up to date under the new scripts
+(run r10).
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Main clock | 800 MHz (1.25 ns) at SS, 5% OCV, setup uncertainty at least 37.5 ps | setup +35.0 ps, TNS 0, modes func and shift (39 ps uncertainty) | q02, 555bee5 |
+| Timing lead | placed and repaired against about 1.2 ns | +64.8 ps placed, +44.7 ps after the tree, +35.5 ps routed at 1.25 ns (0.0 ps at 1.2 ns) | q02, fa57443 |
+| Hold | at SS and FF, 8 ps uncertainty | +2.1 ps at FF, +17.1 ps at SS | q02, 555bee5 |
+| Size | about 39,000 cells, 48 queues (limit file: 52,000) | 40,762 cells synthesized, 44,795 routed, ten macros | q02 |
+| Outline | about 1.5:1, 53% utilization, sized from the first placed run | 168.4 x 111.24 um core (172.746 x 115.56 um die, 19,963 um2), 53.5% with the tree and repair; derivation in `doc/plan.rst`, section 12.2 | q01, q02 |
+| Routing layers | M2 to M7 for signals, M7 top | 0 router violations; drc, lvs and routing pass | q02 |
+| Static IR drop | 3% per rail, 2 mW a macro | 0.74% | q02 |
+| Power | (figure only) | 82.5 mW at TT in the `workload` run at 800 MHz, 64.4 mW of it in the macros (estimate) | q02 |
+| SLVT share | at most 28%, below about 22% in the flow | 0.1% (project layout report) | q02 |
+| Clock trees | slew, skew and insertion measured by the project | `clk`: 181.4 ps worst slew (root buffer input), 251.7 to 297.2 ps insertion, 45.5 ps skew at SS; passes at every corner and mode | q02 |
+| Enqueue and release rates | above 595.24 M descriptors/s at 1.25 ns | 746.6 and 713.4 M/s (`workload`) | q02, b02 |
+| Bench, coverage, mutants | as for the base, at 48 queues | every run passes, gate-level runs pass, 99.6% lines and 99.1% branches, 29 of 30 and 19 of 20 mutants | q02, b02 |
+| Class 3 | dropped, counted, no credit at 48 queues | `credits` checks it at 48 queues; `make bench-class3-bad` fails a top that serves class 3 | b02 |
+
 ## Release 1.1
 
 Release 1.1 is commit f7b55e1. It differs from commit 2a6a82e only by the record that the `make signoff` of
@@ -70,7 +96,7 @@ and e01, so its databases were not rebuilt from an empty folder (`runs/rel1_rele
 ## Freeze
 
 The RTL is frozen at commit 671aad8; its files (`rtl/`, `models/`, `design.json`) were last changed in commit
-3a79bc1. The base is frozen at commit 4420dd3: netlist function, floorplan, macros, pins and power grid, and the
+3a79bc1, apart from the derivative's top `rtl/tudela_ir_q48.sv`, which only sets `QUEUES` to 48 on `tudela_ir`. The base is frozen at commit 4420dd3: netlist function, floorplan, macros, pins and power grid, and the
 scripts that build its database, so that `make` rebuilds it. It was first frozen at 185594b; its build scripts
 changed once since, so that two builds give the same database (`doc/plan.rst`, section 11). The 800 MHz and
 833 MHz work is a set of ECO rounds on its final database (`eco/`).
@@ -94,13 +120,26 @@ The 833 MHz grade is one round (`eco/g833_round_2.tcl`) on ECO round 1. It swapp
 the most failing endpoints at 1.2 ns share and added one hold buffer, which took WNS from -39.7 to +10.4 ps (runs
 g01 and g02). Sizing, buffering and moves, planned as later rounds, were not needed.
 
-Open: nothing of the targets. The testbench is locked; `tb/pending` is not in the repository, and
-`signoff/pending` is empty.
+The 48-queue derivative `tudela_ir_q48` is closed at its targets: it passed its sign-off at 800 MHz with every
+project check (run q02), its testbench runs every test at 48 and at 64 queues (run b02), and CI runs its bench,
+coverage, mutants, early flow and checks beside the base's. Its stages run the shared scripts with its own settings
+(`flow/tudela_ir_q48.tcl`, read by `flow/level.tcl`), and the heavy stages of all levels run one at a time under a
+lock in the Makefile.
+
+Open:
+- One `make signoff` of all four levels from an empty build folder, which would show the derivative built from a
+  fresh clone beside the released levels and their databases byte-equal to release 1.1, has not yet completed.
+  Release 1.2 is not declared, and the derivative's outline goal is not yet in its locked limits.
+- `signoff/pending` is empty, and `tb/pending` is not in the repository.
 
 Known weaknesses:
-- The bench runs with 64 queues only, since it may not override parameters, so the 48-queue build is not
-  exercised by it.
-- Four mutants survive the bench (`runs/b01_bench_mutants.rst`).
+- Two mutants survive the bench at 64 queues and one at 48 in the draw of all modules, and one in control logic
+  at each size (`runs/b02_bench_q48.rst`). Survivor 29 at 64 queues may be reachable by a clamped frame whose
+  bucket end lies within about 262 us of the limit, and has no test yet.
+- The derivative's `clk` tree has a worst slew of 181.4 ps at the input of its root buffer, against 73.2 ps on the
+  base; it is within the 320 ps limit, and its cause has not been traced.
+- The clock-tree check of the derivative reads the SDC at the base's default period; its slew, insertion and skew
+  figures do not depend on the period.
 - Hold at FF is small: +2.2 ps on the base, +2.4 ps on the ECO revision and +2.1 ps on the grade, since the
   repairs aim at 2 ps on extracted parasitics. Timing of the chip with the block's views leaves no more hold
   margin than that.
@@ -125,13 +164,14 @@ at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs (`.ci/run`): the bench on the RTL through `signoff`, the flow through global placement, `signoff run --early` on its database and the floorplan check |
+| `make test` | the test command that CI runs (`.ci/run`), for the base and then the derivative: the bench, coverage and mutants on the RTL through `signoff`, the flow through global placement, `signoff run --early` on its database, the floorplan and chain check, the shift simulation and the four-state check |
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement in `build/tudela_ir/` |
 | `make eco` | the 800 MHz ECO rounds (`eco/round_*.tcl`) on the base's final database, in `build/tudela_ir_eco/`, and the 833 MHz grade's rounds (`eco/g833_round_*.tcl`) on the last of them, in `build/tudela_ir_g833/` |
 | `make views` | the hand-off views of the three databases in each build folder's `views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode, pin order |
-| `make signoff` | the base to GDS, the ECO rounds, the views, the sign-off command on the three levels and the project's own checks on their final netlists and layouts (3 h 7 min from a clean checkout in run r09; outside CI); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | the base and the derivative to GDS, the ECO rounds, the views, the sign-off command on the four levels and the project's own checks on their final netlists and layouts (3 h 7 min for the three released levels from a clean checkout in run r09; outside CI). Detailed routing, post-route repair, ECO rounds and sign-off runs hold a lock (`build/.heavy.lock`), so `make -j2 signoff` builds two levels side by side with one heavy job at a time; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make g833`, `make g833-views`, `make signoff-g833` | the 833 MHz grade alone: its rounds from ECO round 1 into `build/tudela_ir_g833/`, their views at 1.2 ns, and the sign-off command and project checks on them (each also part of `make eco`, `make views` and `make signoff`) |
-| `make checks-bad` | shows the floorplan, chain, scan, four-state and layout checks failing on their bad inputs |
+| `make q48`, `make q48-signoff-level` | the 48-queue derivative to its views in `build/tudela_ir_q48/`, and its sign-off command and project checks at 1.25 ns (both also part of `make all` and `make signoff`); `make q48-TARGET` runs any target for the derivative |
+| `make checks-bad` | shows the floorplan, chain, scan, four-state and layout checks failing on their bad inputs, and the bench failing a 48-queue top that serves class 3 (`make bench-class3-bad`) |
 | `make check-clock-tree-bad` | shows the clock-tree check failing on the final layout against a 40 ps clock slew limit |
 | `make check-eco-size-bad`, `make check-frozen-shapes-bad` | show the ECO size and frozen-shape checks failing on copies of the base with 5% of its cells swapped, and with a moved macro and a missing strap |
 
@@ -142,14 +182,15 @@ committed.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | the RTL, one module a file |
+| `rtl/` | the RTL, one module a file, and the derivative's top `tudela_ir_q48` |
 | `models/` | the simulation model of the `fakeregfile_128x64` macro |
-| `tb/` | the testbench and its reference model |
+| `designs/` | the design file of the 48-queue derivative |
+| `tb/` | the testbench and its reference model, sized by `IR_QUEUES` |
 | `constraints/` | the SDC of both modes |
-| `flow/` | the Yosys and OpenROAD scripts, one a stage, and their settings |
+| `flow/` | the Yosys and OpenROAD scripts, one a stage, their shared settings, and the derivative's settings with the driver that reads them after the shared ones |
 | `eco/` | the ECO rounds, one OpenROAD script a round (`round_*.tcl` at 800 MHz, `g833_round_*.tcl` at 833 MHz) |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of the three levels, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the four levels, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table, the run records and layout pictures |
 | `tests/cases/` | test inputs that the project writes |
