@@ -51,4 +51,10 @@ From these, (6,773 + 315 + 123 + 2,809) / 0.53 = 18,905 um2, which is 168.4 x 11
 (111.24 um) after rounding to 8k + 4 rows. The logic channel between the macro rows is then 40.0 um high. The
 settings of run q02 carry this outline. The run was not routed.
 
+The congestion of the channel was read from the global route that placement runs (``reports/3_place_groute.txt``):
+no gcell overflowed on any layer, so the router wrote no list of congested gcells, and the usage of each layer
+stayed within 1.5 points of the base's. A picture of the congestion by region was not drawn. Run q02, with the
+smaller outline, again had no overflow at placement (M2 38.8%, M3 39.9%) and at the routing stage (M2 39.9%, M3
+40.0%).
+
 .. image:: q01_place.png

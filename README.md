@@ -137,7 +137,9 @@ Known weaknesses:
   at each size (`runs/b02_bench_q48.rst`). Survivor 29 at 64 queues may be reachable by a clamped frame whose
   bucket end lies within about 262 us of the limit, and has no test yet.
 - The derivative's `clk` tree has a worst slew of 181.4 ps at the input of its root buffer, against 73.2 ps on the
-  base; it is within the 320 ps limit, and its cause has not been traced.
+  base. The `clk` pin on the west edge drives the root buffer, which the tree put at (141.8, 23.5) um near the
+  centre of its sinks, over about 140 um of plain wire; on the base, repair had put a buffer into that wire. It is
+  within the 320 ps limit and is counted in the insertion delay.
 - The clock-tree check of the derivative reads the SDC at the base's default period; its slew, insertion and skew
   figures do not depend on the period.
 - Hold at FF is small: +2.2 ps on the base, +2.4 ps on the ECO revision and +2.1 ps on the grade, since the
