@@ -1640,6 +1640,23 @@ module tudela_ir_tb;
     read_check(flow_addr(32, 3));
     read_check(ADDR_CLAMP);
 
+    // a bucket ending just after the limit
+    // The time of day is held so that the limit is known to the ns. A 4076-byte
+    // frame at this rate lasts 1/256 ns less than the burst of 2^21 ns, and a
+    // bucket end of Lim + 1/2 ns clamps S and leaves BE' at the limit. Taking
+    // the bucket end for one before the limit gives Lim - 1/256 ns instead.
+    set_tod_step(0);
+    configure_static(33, 32'h1FFF_FFFF, 32'h2000_0000);
+    now_tod = 28'(tod_ps / 1000);
+    configure_dynamic(33, {now_tod + WINDOW_26 - 28'h20_0000, 8'h80}, now_tod);
+    send(47, 33, 4076);
+    wait_sent();
+    wait_edges(30);
+    read_check(flow_addr(33, 2));
+    read_check(flow_addr(33, 3));
+    read_check(ADDR_CLAMP);
+    set_tod_step(longint'(period_ns * 1000.0));
+
     // a descriptor sent without a credit into a full queue, port 2 of the
     // highest class
     full_queue = 16 * (QUEUES / 16 - 1) + 2;
