@@ -132,3 +132,81 @@ Not run
 Gate-level simulation and every check after the RTL were not run. ``make bench-class3-bad`` ran by hand in this
 run; it has since been added to ``make checks-bad``, and it is not part of CI. The uncovered lines are the same at both sizes: the clamp branch of
 ``be_for_g`` in ``ir_elig.sv`` (line 738) and the test-mode arm of ``ir_reset_sync.sv``.
+
+Survivor 29 at 64 queues
+========================
+
+Survivor 29 inverts bit 26 of BE in the sum row of the carry-save step of ``f_after_l`` (``ir_elig.sv``, line 89),
+which decides ``before(E, F)`` for E = Lim. The carry row keeps the true bit, so the difference F - Lim moves by
+2^18 ns, down where bit 26 of the sum row is 1 and up where it is 0. That compare feeds only ``be_for_l``, and
+``frame_be`` takes ``be_for_l`` only for a clamped frame. If the last limit of the interface specification, section
+10, is read as a bar that every frame keeps, no frame is clamped and no output can change. That row, like the rows
+on drops and late arrivals, gives the outcome when it is passed, and section 6.3 gives BE' of a clamped frame to
+the bit. The limits whose breach leaves the results open (arrival age, B at least D, ``out_ready`` low time) can
+all be kept while a frame is clamped, so the case is tested. The mutant then changes BE' of a clamped frame
+wherever D is less than B and F lies within 2^18 ns of Lim on the side that the shift crosses. Where D equals B
+both arms give Lim, and where F equals Lim both give S, which are the ties that run b01 named.
+
+``control`` now holds the time of day and gives flow 33 a rate of 0x1FFF_FFFF and a burst of 2^21 ns, so that its
+4076-byte frame (4096 bytes charged) lasts 1/256 ns less than the burst. BE is written as Lim - 2^21 ns + 1/2 ns
+and G as the time of day. S then lies 127/256 ns after the limit, so the frame is clamped by its own bucket, as
+for a flow spread over several queues, with no G beyond the limit. F lies 1/2 ns after Lim, so BE' is Lim. The
+low 27 bits of B and the fraction bits of Lim are 0, so bit 26 of the sum row is 1 at any time of day, and the
+mutant takes F for one before Lim and writes Lim + D - B, which is Lim less 1/256 ns. The change was first made
+by hand in a copy of the RTL under ``build/hand`` (only that row changed) and built with Verilator around the new
+bench. The ``control`` run passed on the RTL and failed on the copy::
+
+    ERROR edge 4082 tod 000131a:  read 0x8218 (flow 33 word 2) returned 001319ff, expected one of | rate 1fffffff burst 20000000 BE 400131a00..400131a7f G 400131a..400131b
+    BENCH FAIL: 1 errors in test control
+
+Both sizes were then run from commit 6958e11 with::
+
+    signoff run signoff/tudela_ir.toml -j 2 --only lock,design,bench,mutants,coverage --out build/signoff/m64_after
+    signoff run signoff/tudela_ir_q48.toml -j 2 --only lock,design,bench,mutants,coverage --out build/signoff/m48_after
+
+At 64 queues the command's run of mutant 29 failed on the same read at edge 4529. The twelve runs take
+2.0 s of simulation together at 64 queues and 2.3 s at 48, and the ``control`` run about 0.1 s. Lines from the
+command at 64 queues::
+
+    PASS  bench        17 of 17 items passed, 65 s
+    PASS  coverage     3 of 3 items passed, 89 s
+    PASS  mutants      2 of 2 items passed, 293 s
+    all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+    control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+and at 48 queues::
+
+    PASS  bench        17 of 17 items passed, 94 s
+    PASS  coverage     3 of 3 items passed, 93 s
+    PASS  mutants      2 of 2 items passed, 237 s
+    all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The table below gives the results before and after, with the before column from a run of the same command on
+commit dd5bc16, whose bench is that of 4b03eac.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Before (dd5bc16)
+     - After (6958e11)
+   * - bench runs passing
+     - 12 of 12 (64 queues only)
+     - 12 of 12 at both sizes
+   * - line and branch coverage
+     - 99.6% (565 of 567), 99.1% (223 of 225) (64 queues only)
+     - 99.6% (565 of 567), 99.1% (223 of 225) at both sizes
+   * - mutants caught, all modules, 64 queues
+     - 28 of 30
+     - 29 of 30
+   * - mutants caught, control logic, 64 queues
+     - 19 of 20
+     - 19 of 20
+   * - mutants caught, all modules and control logic, 48 queues
+     - 29 of 30, 19 of 20 (4b03eac)
+     - 29 of 30, 19 of 20
+
+Survivors 15 and 93 remain at 64 queues, and 12 and 101 at 48, for the reasons given above. Mutant 29 is not in
+the 48-queue draw, and the hand-made copy was built at 64 queues only. Gate-level simulation was not run.
