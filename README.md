@@ -68,7 +68,7 @@ files that their stamps hash are byte-unchanged, and the release 1.1 build stays
 | SLVT share | at most 28%, below about 22% in the flow | 0.1% (project layout report) | q02 |
 | Clock trees | slew, skew and insertion measured by the project | `clk`: 181.4 ps worst slew (root buffer input), 251.7 to 297.2 ps insertion, 45.5 ps skew at SS; passes at every corner and mode | q02 |
 | Enqueue and release rates | above 595.24 M descriptors/s at 1.25 ns | 746.6 and 713.4 M/s (`workload`) | q02, b02 |
-| Bench, coverage, mutants | as for the base, at 48 queues | every run passes, gate-level runs pass, 99.6% lines and 99.1% branches, 29 of 30 and 19 of 20 mutants | q02, b02 |
+| Bench, coverage, mutants | as for the base, at 48 queues | every run passes, gate-level runs pass, 99.6% lines and 99.1% branches, 29 of 30 and 19 of 20 mutants; the same at 64 queues from commit 6958e11 | q02, b02 |
 | Class 3 | dropped, counted, no credit at 48 queues | `credits` checks it at 48 queues; `make bench-class3-bad` fails a top that serves class 3 | b02 |
 
 ## Release 1.1
@@ -133,9 +133,12 @@ Open:
 - `signoff/pending` is empty, and `tb/pending` is not in the repository.
 
 Known weaknesses:
-- Two mutants survive the bench at 64 queues and one at 48 in the draw of all modules, and one in control logic
-  at each size (`runs/b02_bench_q48.rst`). Survivor 29 at 64 queues may be reachable by a clamped frame whose
-  bucket end lies within about 262 us of the limit, and has no test yet.
+- One mutant survives the bench in the draw of all modules and one in control logic at each size, 29 of 30 and
+  19 of 20 caught at both (`runs/b02_bench_q48.rst`, commit 6958e11). Survivors 15 (64 queues) and 101 (48) keep a
+  queue macro's read enable on, survivor 12 (48) inverts one head-store clock gate, which writes the entry half a
+  cycle early, and survivor 93 (64) needs an unsorted sorter; no test at the ports reaches them. Survivor 29 at 64
+  queues now fails `control`, whose new case reads the last row of section 10 of the interface specification as
+  specified behaviour (a clamped frame), as `spread` does.
 - The derivative's `clk` tree has a worst slew of 181.4 ps at the input of its root buffer, against 73.2 ps on the
   base. The `clk` pin on the west edge drives the root buffer, which the tree put at (141.8, 23.5) um near the
   centre of its sinks, over about 140 um of plain wire; on the base, repair had put a buffer into that wire. It is
