@@ -182,8 +182,7 @@ test named here runs at 64 and at 48 queues.
      - medium
      - The Makefile runs detailed routing, post-route repair, every ECO round and every sign-off run under one
        lock, so only one runs at a time, while the lighter stages and checks run beside it.
-     - the derivative's runs q02 and its sign-off; a ``make signoff`` of all four levels from an empty folder is
-       still to be run
+     - run r11: ``make -j2 signoff`` of all four levels from an empty folder, with no job killed
    * - DV-5
      - With a queue number of ``{port, class}``, queues 48 to 63 would be ports 12 to 15, whose traffic a 48-queue
        block would drop.

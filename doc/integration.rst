@@ -338,7 +338,8 @@ section gives other values. What differs at the ports is given in the interface 
 queue manager must leave class 3 unused, because a descriptor for queues 48 to 63 is dropped without a credit.
 
 The figures of this section come from the sign-off of run q02 (``runs/q02_derivative_signoff.rst``), which gave
-SIGNOFF PASS at 1.25 ns, and are listed in the table below.
+SIGNOFF PASS at 1.25 ns. Run r11 rebuilt the derivative from an empty folder beside the released levels, with
+byte-equal databases, and signed it off again (run q03). The figures are listed in the table below.
 
 .. list-table::
    :header-rows: 1

@@ -646,7 +646,9 @@ the project's checks may run beside them.
 -----------
 
 Run q02 built the derivative with the outline of section 12.2, and its sign-off gave SIGNOFF PASS at 1.25 ns with
-every project check passing (``runs/q02_derivative_signoff.rst``). The placed runs met the lead of section 12.4
+every project check passing (``runs/q02_derivative_signoff.rst``). Run r11, one ``make -j2 signoff`` of commit
+a8e1fb2 from an empty build folder, built all four levels again with the derivative's databases byte-equal to
+those of q02 and the released levels' to those of release 1.1, and gave SIGNOFF PASS for all four. The placed runs met the lead of section 12.4
 with no SLVT cells, and the routed run kept +35.5 ps at 1.25 ns. The figures of the routed derivative are listed
 in the table below.
 

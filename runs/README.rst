@@ -259,6 +259,19 @@ and placed and repaired against 1.2 ns, so its slack is given at both periods, a
      - 0
      - 7,092
      - ``q02_derivative_signoff.rst``
+   * - q03
+     - a8e1fb2
+     - ``make -j2 signoff`` of all four levels from an empty build folder (run r11), sign-off at 1.25 ns; databases equal to q02
+     - not timed / +35.0
+     - not timed / 0
+     - +2.1 / +17.1
+     - 0.1%
+     - 0
+     - 7,092
+     - ``r11_four_levels.rst``
+
+The base, ECO round 1 and the grade's round 2 of run r11 (runs r11, e04 and g04, ``r11_four_levels.rst``) are
+byte-equal to those of runs r09, e03 and g03, and each gave SIGNOFF PASS with its record row.
 
 The bench, coverage and mutant runs on the RTL are recorded in ``b01_bench_mutants.rst`` and, at both sizes, in
 ``b02_bench_q48.rst``, the release runs of

@@ -51,7 +51,11 @@ otherwise.
 The derivative's figures come from its flow run q02 (settings of commit fa57443) and its sign-off with `make
 q48-signoff-level SIGNOFF_ARGS=--record` from commit 555bee5 on that build (`runs/q02_derivative_signoff.rst`),
 which gave **SIGNOFF PASS** for `tudela_ir_q48` (28 checks passed) with every project check passing. Its bench
-figures are those of run b02 (commit 4b03eac). The released levels' figures above hold unchanged beside it: the
+figures are those of run b02 (commit 4b03eac). One `make -j2 signoff SIGNOFF_ARGS=--record` of commit a8e1fb2 in a
+fresh clone with an empty build folder (run r11, `runs/r11_four_levels.rst`) then built all four levels and gave
+SIGNOFF PASS for `tudela_ir`, `tudela_ir_eco`, `tudela_ir_g833` and `tudela_ir_q48`, with every project check
+passing on every level; its databases were byte-equal to those of release 1.1 (r09, e03, g03) and of q02, so the
+figures of both tables hold for it. The released levels' figures above hold unchanged beside it: the
 files that their stamps hash are byte-unchanged, and the release 1.1 build stays up to date under the new scripts
 (run r10).
 
@@ -127,9 +131,8 @@ coverage, mutants, early flow and checks beside the base's. Its stages run the s
 lock in the Makefile.
 
 Open:
-- One `make signoff` of all four levels from an empty build folder, which would show the derivative built from a
-  fresh clone beside the released levels and their databases byte-equal to release 1.1, has not yet completed.
-  Release 1.2 is not declared, and the derivative's outline goal is not yet in its locked limits.
+- Release 1.2 is not declared, and the derivative's outline goal is not yet in its locked limits. Run r11 is the
+  build that would carry it.
 - `signoff/pending` is empty, and `tb/pending` is not in the repository.
 
 Known weaknesses:
