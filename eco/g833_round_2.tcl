@@ -69,16 +69,16 @@ close $swap_log
 
 # What swaps leave: slews, then setup by the repair commands, then hold at
 # both corners
-repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+on_one_thread repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+on_one_thread repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+on_one_thread repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # Mode shift gives the functional inputs other port budgets, and so other
 # hold checks, than mode flow. Its case analysis on scan_en and test_mode
 # outlasts the next reading of the SDC, since mode flow sets none, so it is
 # removed by hand.
 read_constraints shift $eco_period_ps
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+on_one_thread repair_timing -hold -hold_margin $hold_margin_ps -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_constraints flow $eco_period_ps
 

@@ -287,11 +287,11 @@ puts $before
 set_dont_use $dont_use
 set cells_before [llength [$block getInsts]]
 
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+on_one_thread repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 set after_setup [slack_line "setup repair"]
 puts $after_setup
 
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+on_one_thread repair_timing -hold -hold_margin $hold_margin_ps -verbose
 set after_hold [slack_line "hold repair"]
 puts $after_hold
 

@@ -195,6 +195,9 @@ proc destroy_wires {nets} {
 # Global routing of the changed nets, then detailed routing. A pin that the
 # router finds no access to (DRT-1231) can sit on a net that was not touched:
 # that net loses its wires too and routing starts again, at most three times.
+# After a third DRT-1231 every signal net loses its wires and the detailed
+# router routes the block once more from the global routing guides (run r12
+# stopped after three rounds of DRT-1231, each on another net).
 proc reroute_changes {block snapshot log_prefix} {
     set nets [changed_nets $block $snapshot]
     puts "rerouting [llength $nets] nets, [destroy_wires $nets] of them had wires"
@@ -247,7 +250,21 @@ proc reroute_changes {block snapshot log_prefix} {
         puts "DRT-1231 on [llength $extra] nets: their wires are destroyed and routing starts again"
         destroy_wires $extra
     }
-    error "detailed routing stopped on pins without access three times"
+    set signal {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend signal $net
+        }
+    }
+    puts "DRT-1231 three times: [destroy_wires $signal] signal nets lose their wires and the block is routed again"
+    set log ${log_prefix}_detailed_all.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route -output_drc ${log_prefix}_drc.rpt -verbose 1} message]
+    utl::teeFileEnd
+    if {$failed} {
+        error "detailed routing of the whole block stopped after three rounds of DRT-1231: $message"
+    }
+    return [drc_count ${log_prefix}_drc.rpt]
 }
 
 proc drc_count {report} {

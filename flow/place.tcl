@@ -23,7 +23,7 @@ estimate_parasitics -placement
 # scan_en and test_mode are constants under case analysis, which hides their
 # fanout from repair: the SDC is read without them while the nets are buffered
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+on_one_thread repair_design
 read_constraints $flow_mode $target_period_ps
 
 order_pins $block
@@ -36,7 +36,7 @@ estimate_parasitics -placement
 # =============================================================================
 
 # Sizing, buffering and LVT swaps only: SLVT is left for the repair after the tree
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 -skip_last_gasp
+on_one_thread repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 -skip_last_gasp
 order_pins $block
 detailed_placement
 mirror_cells $block

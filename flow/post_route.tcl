@@ -46,15 +46,15 @@ report_check_types -max_slew -max_capacitance -violators -digits 1 > $report_dir
 
 set snapshot [snapshot_design $block]
 global_route -start_incremental
-repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+on_one_thread repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+on_one_thread repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+on_one_thread repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # In mode shift the functional inputs keep their hold checks against the
 # clock, with other port budgets than in func: the first run of this stage
 # left tod_q[2]/D at -2.5 ps at FF there
 read_constraints shift
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+on_one_thread repair_timing -hold -hold_margin $hold_margin_ps -verbose
 read_constraints flow $target_period_ps
 
 place_changed $block $snapshot

@@ -97,9 +97,9 @@ puts $routed
 # r05, and the post-route stage repairs what is left on extracted parasitics.
 # Slews are kept 10% under the limit.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+on_one_thread repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+on_one_thread repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+on_one_thread repair_timing -hold -hold_margin $hold_margin_ps -verbose
 order_pins $block
 detailed_placement
 check_placement -verbose

@@ -190,8 +190,20 @@ proc read_kit_liberty {} {
 # took other database slots, and global routing then differed; four runs with
 # the timer on one thread gave byte-equal databases (run r07).
 proc set_stage_threads {count} {
+    set ::stage_threads $count
     set_thread_count $count
     sta::set_thread_count 1
+}
+
+# Repair on one thread, then back to the stage's count. With the timer on one
+# thread but repair_timing on eight, 13 runs of the base's tree stage from one
+# database gave two databases, whose new buffers and nets stood in another
+# order; 8 runs with the repair on one thread gave one (run r12).
+proc on_one_thread {args} {
+    set_thread_count 1
+    set failed [catch {uplevel 1 $args} result options]
+    set_thread_count $::stage_threads
+    return -options $options $result
 }
 
 proc open_stage {odb} {

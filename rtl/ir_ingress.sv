@@ -1,6 +1,11 @@
 // =============================================================================
 // ir_ingress.sv - descriptor input register and ready
 // =============================================================================
+//
+// in_ready is a register ANDed with the synchronized reset: the register
+// clears at the edge at which the reset acts, and the AND takes the port low
+// already in the cycle before it, so that no transfer is taken at that edge
+// (interface specification, sections 2 and 11).
 
 module ir_ingress (
   input  logic        clk,
@@ -22,18 +27,20 @@ module ir_ingress (
   output logic [5:0]  ingress_qid
 );
 
+  logic ready_q;
   logic transfer;
 
+  assign in_ready = ready_q & reset_n;
   assign transfer = in_valid & in_ready;
 
   // Transfer flag and ready
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ingress_valid <= 1'b0;
-      in_ready      <= 1'b0;
+      ready_q       <= 1'b0;
     end else begin
       ingress_valid <= transfer;
-      in_ready      <= walk_done & ~ingress_stop;
+      ready_q       <= walk_done & ~ingress_stop;
     end
   end
 
