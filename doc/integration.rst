@@ -321,7 +321,8 @@ each configuration. The views are listed in the table below.
    * - Verilog netlist
      - final netlist with scan, for simulation, equivalence and LVS
    * - SPEF SS, TT, FF
-     - parasitics of the routed block, for timing of the chip with the netlist
+     - parasitics of the routed block, for timing of the chip with the netlist. Every corner uses the one nominal
+       extraction of ASAP7, so the three SPEF files are the same and the chip's own wire derate applies to hold
    * - SDC ``func``, ``shift``
      - the block's constraints in each mode, with the revision's ``clk`` period
    * - pin order
@@ -384,6 +385,6 @@ abstract obstructs M1 to M7 over the whole outline, so chip routing may cross th
 The port budgets are those of section 7 at 1.25 ns: 500 ps for ``in_*``, 625 ps for ``out_*`` and ``tod``, 450 ps
 for the through bus and 4,000 ps for the control port. ``make q48`` builds the derivative into
 ``build/tudela_ir_q48/`` with its views in ``views/`` (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at
-each corner, SDC of each mode at 1.25 ns and pin order), and ``make q48-signoff-level`` signs it off with
+each corner from the one nominal extraction as in section 11, SDC of each mode at 1.25 ns and pin order), and ``make q48-signoff-level`` signs it off with
 ``signoff/tudela_ir_q48.toml``. The views of the derivative and those of the base must not be mixed, because the
 two blocks differ in outline and pin positions.

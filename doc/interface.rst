@@ -66,7 +66,8 @@ rising edge of the named clock.
      - out
      - 1
      - ``clk``
-     - descriptor taken at this edge if ``in_valid`` is 1, driven from a register
+     - descriptor taken at this edge if ``in_valid`` is 1, driven by a register ANDed with the synchronized
+       ``rst_n``
    * - ``in_desc``
      - in
      - 64
@@ -237,7 +238,8 @@ descriptor offered, and a full queue never lowers it.
 Every queue holds up to 16 descriptors, and the queue manager must keep at most 16 outstanding in each queue. It
 starts with 16 credits per queue, spends one on each transfer, and gets one back for each cycle in which
 ``in_credit_valid`` is 1, for the queue given by ``in_credit_qid``. ``in_credit_valid`` is 1 for exactly one cycle
-for each descriptor popped from the sorter, starting at the edge after the pop. A descriptor's credit is given no
+for each descriptor popped from the sorter, starting at the edge of the pop, at which the descriptor enters the
+output register or skid. That edge is the head event of the descriptor left behind. A descriptor's credit is given no
 later than the cycle in which the descriptor first shows on ``out_*``.
 
 A descriptor for a queue that already holds 16 descriptors, or with a queue number of ``QUEUES`` or more, is
@@ -278,10 +280,12 @@ The bounds below hold with ``out_ready`` at 1 and no earlier descriptor waiting:
 - While descriptors enter empty queues in consecutive cycles, each of these bounds can grow by 2 edges, because
   the engine takes one new head a cycle and a pop then waits for its turn (section 4).
 - The stamp of a new queue head is in the sorter at most 11 cycles after its head event, which is the write of
-  the descriptor into an empty queue (the edge after its transfer) or the pop of the head before it.
+  the descriptor into an empty queue (the edge after its transfer) or the edge of the pop of the head before it
+  (section 4).
 
 The block takes one transfer and makes one release per cycle, less the cycles in which ``in_ready`` is 0 after
-the walk (section 4).
+the walk (section 4). Each queue releases at most one descriptor in 11 cycles, so one release a cycle needs due
+heads in at least 11 queues.
 
 6 Eligibility
 =============
@@ -365,7 +369,7 @@ most. A check whose result depends on ``tod_e`` must allow for that window.
 -----------
 
 Every 256 cycles one engine slot visits the next flow in the order 0, 1, ..., 255, 0, ..., so each flow is visited
-once in 65,536 cycles. With ``T = tod_e - 2^25`` (28-bit), the refresh writes:
+once in 65,536 cycles. After ``rst_n`` the refresh starts at flow 0, about 256 cycles after the walk. With ``T = tod_e - 2^25`` (28-bit), the refresh writes:
 
 - ``BE' = later((T << 8) - B, BE) ? (T << 8) - B : BE``
 - ``G' = later(T, G) ? T : G``
@@ -399,8 +403,9 @@ The control port is a four-phase handshake on ``cfg_clk``:
 The master changes nothing while ``ctl_req`` is 1 and raises ``ctl_req`` again only after ``ctl_ack`` is 0. All
 registers are in the ``clk`` domain, and an access crosses to it and back. Outside resets and the table walk,
 ``ctl_ack`` rises within 20 ``cfg_clk`` cycles of ``ctl_req`` rising and falls within 20 ``cfg_clk`` cycles of
-``ctl_req`` falling. An access to a flow record takes its engine slot within 16 ``clk`` cycles of the request
-reaching the ``clk`` domain.
+``ctl_req`` falling. An access to a flow record takes its engine slot within 16 ``clk`` cycles of the ``clk`` edge at
+which the synchronized request is first seen, which is at most 3 ``clk`` edges after the ``cfg_clk`` edge that takes
+``ctl_req``.
 
 8 Registers
 ===========
@@ -546,7 +551,8 @@ may be asserted in any order and together.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - Queues (content lost, no credits returned), sorter, engine, output skid, counters and staging registers are
-       cleared. ``in_ready`` and ``out_valid`` are 0 from the 3rd edge after ``rst_n`` falls. After ``rst_n``
+       cleared. ``in_ready`` is 0 as sampled at the 3rd edge after ``rst_n`` falls and at every later
+       edge until it rises, and ``out_valid`` is 0 after the 3rd edge. After ``rst_n``
        rises, the table walk writes one record row at each edge from the 3rd to the 130th, and ``in_ready`` rises
        at the 131st.
      - A control request waits without acknowledge and is served after the walk. The through bus is unaffected.
@@ -558,15 +564,18 @@ may be asserted in any order and together.
        request is taken only once the ``clk`` side is idle.
    * - ``bus_rst_n``
      - 4 ``bus_clk`` cycles
-     - ``bus_out_*`` is 0 from the 3rd ``bus_clk`` edge after ``bus_rst_n`` falls until the 3rd edge after it rises.
+     - ``bus_out_*`` is 0 from the 3rd ``bus_clk`` edge after ``bus_rst_n`` falls to the 2nd after it rises, and after
+       the 3rd carries the input sampled at the 2nd (section 9).
      - The regulator is unaffected.
 
-While a reset acts, no port behind it accepts a transfer. Transfers that the block takes in the first two edges
-after ``rst_n`` falls are lost with the queues. Credits given after ``rst_n`` falls are void, and the queue manager
+While a reset acts, no port behind it accepts a transfer. Only the 1st and 2nd ``clk`` edges after ``rst_n`` falls
+can still carry a transfer on ``in_*``, and such transfers are lost with the queues. The synchronized ``rst_n``
+takes ``in_ready`` low in the cycle before the 3rd edge, at which the reset acts. Credits given after ``rst_n`` falls are void, and the queue manager
 starts again with 16 credits per queue once ``in_ready`` has risen.
 
-If ``rst_n`` falls after the ``clk`` side has completed a control access but before the ``cfg_clk`` side has seen its
-acknowledge, the access is performed again after the walk, so a write takes effect after the reset. Because
+If ``rst_n`` cuts off the acknowledge of an access that the ``clk`` side has completed, so that ``ctl_ack`` does not
+rise for it, the access is performed again after the walk, so a write takes effect after the reset. An access
+whose ``ctl_ack`` rises is not repeated. Because
 ``rst_n`` clears the staging registers, a FLOW_BURST or FLOW_G write repeated in this way commits a staging value of
 0. The flow records are rewritten by the walk in any case, and must be configured again after every ``rst_n``.
 
@@ -589,8 +598,8 @@ Where two requests meet on one address or resource, the outcome is as in the tab
      - One waits for one cycle. The order is fixed inside the block and is not visible at the ports beyond the
        bounds of section 5.3.
    * - Frame, refresh and control access to one flow record
-     - In slot order (section 6.6). Which slot a control access takes relative to frames is free within the bound of
-       section 7.
+     - In slot order (section 6.6). A waiting control access takes a slot before a waiting refresh. Which slot a
+       control access takes relative to frames is free within the bound of section 7.
    * - Read and write of one macro row at one edge
      - Never issued to the macro. The read returns the data being written.
    * - Counter clear and increment at one edge

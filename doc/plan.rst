@@ -179,10 +179,13 @@ the pop.
 
 A 400GbE uplink carries at most 400 Gb/s / (84 x 8 bit) = 595.24 M frames/s, because a 64-byte frame takes 84
 byte times on the wire ("Network from the bottom up: Ethernet, MAC, IP, subnets, ARP", section 105.1). The block
-takes one transfer and releases one descriptor a cycle. The refresh takes one engine slot in 256, which is 0.4%
-of the slots, and ``in_ready`` can fall for up to 3 cycles around each reserved slot. At 770 MHz the ingress
-therefore takes at least 770 x 253/256 = 761.0 M descriptors/s, which is 27.8% above the line rate. Control
-accesses to flow records take slots too, but they are rare in operation.
+takes at most one transfer and one release a cycle. ``in_ready`` falls for up to 3 cycles around each reserved
+slot, which the refresh takes once in 256 cycles, and for one cycle after each pop that two waiting head events
+stop (interface specification, section 4). The second case has no fixed bound, because it depends on how often new
+heads meet. With a due minimum-size descriptor offered in every cycle to random queues and ``out_ready`` at 1,
+``in_ready`` is 0 on 6.5 to 8.4% of the cycles, so the ingress takes about 711 M descriptors/s at 770 MHz (710.71
+M/s in the bench's ``workload`` test, run r09), which is 19% above the line rate. Control accesses to flow records
+take slots too, but they are rare in operation.
 
 4 Memories
 ==========
@@ -467,7 +470,8 @@ estimate.
 10 Budgets
 ==========
 
-Every path is timed at SS (0.63 V, 100 C) with maximum RC, and hold also at FF with minimum RC. The timing budgets
+Every path is timed at SS (0.63 V, 100 C), and hold also at FF. Every corner uses the one nominal extraction of
+ASAP7, so the three SPEF files are the same and the chip's own wire derate applies to hold. The timing budgets
 are listed in the table below. The port budgets are given in the integration notes, section 7.
 
 .. list-table::

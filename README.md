@@ -193,7 +193,7 @@ at `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
 | `make test` | the test command that CI runs (`.ci/run`), for the base and then the derivative: the bench, coverage and mutants on the RTL through `signoff`, the flow through global placement, `signoff run --early` on its database, the floorplan and chain check, the shift simulation and the four-state check |
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement in `build/tudela_ir/` |
 | `make eco` | the 800 MHz ECO rounds (`eco/round_*.tcl`) on the base's final database, in `build/tudela_ir_eco/`, and the 833 MHz grade's rounds (`eco/g833_round_*.tcl`) on the last of them, in `build/tudela_ir_g833/` |
-| `make views` | the hand-off views of the three databases in each build folder's `views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode, pin order |
+| `make views` | the hand-off views of the three databases in each build folder's `views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at each corner (one nominal extraction of ASAP7, so the three files are the same and the chip's own wire derate applies to hold), SDC of each mode, pin order |
 | `make signoff` | the base and the derivative to GDS, the ECO rounds, the views, the sign-off command on the four levels and the project's own checks on their final netlists and layouts (3 h 7 min for the three released levels from a clean checkout in run r09, and 3 h 44 min for all four levels with `make -j2 signoff` in run r11; outside CI). Detailed routing, post-route repair, ECO rounds and sign-off runs hold a lock (`build/.heavy.lock`), so `make -j2 signoff` builds two levels side by side with one heavy job at a time; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make g833`, `make g833-views`, `make signoff-g833` | the 833 MHz grade alone: its rounds from ECO round 1 into `build/tudela_ir_g833/`, their views at 1.2 ns, and the sign-off command and project checks on them (each also part of `make eco`, `make views` and `make signoff`) |
 | `make q48`, `make q48-signoff-level` | the 48-queue derivative to its views in `build/tudela_ir_q48/`, and its sign-off command and project checks at 1.25 ns (both also part of `make all` and `make signoff`); `make q48-TARGET` runs any target for the derivative |
