@@ -247,8 +247,9 @@ The skew between the port registers of one clock was at most 20.1 ps at SS in r0
      - of the chain's clock
      - of the chain's clock
 
-``in_ready``, ``in_credit_valid``, ``out_valid`` and ``ctl_ack`` come straight from registers, and ``in_valid``
-and ``out_ready`` drive only a first register stage. The reset pins are timed to the first synchronizer stage only,
+``in_credit_valid``, ``out_valid`` and ``ctl_ack`` come straight from registers, and ``in_ready`` from its
+register through one AND with the synchronized ``rst_n``. ``in_valid`` and ``out_ready`` drive only a first
+register stage. The reset pins are timed to the first synchronizer stage only,
 within one period of their clock.
 
 8 Supply and static drop

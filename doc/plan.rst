@@ -44,7 +44,7 @@ The units are listed in the table below.
      - Function
      - Storage
    * - ``ir_ingress``
-     - input register, ``in_ready`` register
+     - input register, ``in_ready`` register ANDed with the synchronized ``rst_n``
      - 1 descriptor
    * - ``ir_queue_ctrl``
      - write and read pointers and count of each queue, drops, head events from the count after the edge
