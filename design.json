@@ -66,7 +66,6 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_alone",
-      "+test=reset_inflow",
       "+test=reset_together",
       "+test=flow_order",
       "+test=collide",

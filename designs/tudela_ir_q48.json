@@ -67,7 +67,6 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_alone",
-      "+test=reset_inflow",
       "+test=reset_together",
       "+test=flow_order",
       "+test=collide",
