@@ -236,6 +236,7 @@ module tudela_ir_tb;
   bit          walk_late_reported = 0;
   longint      walk_done_edge = -1;
   longint      reset_events = 0;
+  longint      offer_gaps = 0;
   longint      count_in = 0;
   longint      count_out = 0;
   int          low_length = 0;
@@ -348,8 +349,18 @@ module tudela_ir_tb;
     end
 
     // Reset and walk
+    if (!regulator_up && edge_count >= rst_fall_edge && !valid_in) offer_gaps++;
+
+    // in_ready is judged from the 3rd edge, at which the reset acts, because
+    // a descriptor taken at that edge is cleared with the queues.
+    if (reset_seen && !regulator_up && edge_count >= rst_fall_edge + 2) begin
+      if (ready_in && valid_in)
+        model.fail($sformatf("descriptor taken at edge %0d after rst_n fell, while rst_n acts or the walk runs",
+                             edge_count - rst_fall_edge + 1));
+      else if (ready_in)
+        model.fail("in_ready high while rst_n acts or the walk runs");
+    end
     if (reset_seen && !regulator_up && edge_count >= rst_fall_edge + 3) begin
-      if (ready_in) model.fail("in_ready high while rst_n acts or the walk runs");
       if (valid_out) model.fail("out_valid high while rst_n acts or the walk runs");
       if (credit_valid) model.fail("in_credit_valid high while rst_n acts or the walk runs");
       if (rst_sample && rst_rise_edge > rst_fall_edge && edge_count > rst_rise_edge + 132 && !walk_late_reported) begin
@@ -723,6 +734,17 @@ module tudela_ir_tb;
     rst_n <= 1;
   endtask
 
+  // rst_n falls and rises at the given fraction of a cycle after an edge
+  task automatic pulse_rst_between(int cycles, real fraction);
+    @(tick);
+    #(fraction * period_ns);
+    rst_n = 0;
+    staged_rate_known = 0;
+    repeat (cycles) @(tick);
+    #(fraction * period_ns);
+    rst_n = 1;
+  endtask
+
   task automatic pulse_cfg_reset(int cycles);
     @(posedge cfg_clk);
     ctl_abort = 1;
@@ -873,6 +895,7 @@ module tudela_ir_tb;
     case (test_name)
       "workload":       test_workload();
       "reset_alone":    test_reset_alone();
+      "reset_inflow":   test_reset_inflow();
       "reset_together": test_reset_together();
       "flow_order":     test_flow_order();
       "collide":        test_collide();
@@ -985,6 +1008,137 @@ module tudela_ir_tb;
     wait_edges(100);
     pulse_bus_reset(6);
     wait_edges(400);
+    finish_run(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rst_n while a descriptor is offered at every edge
+  // ---------------------------------------------------------------------------
+
+  // One rst_n pulse between edges, with in_valid high from its fall until
+  // in_ready rises. in_ready must rise at the 131st edge after rst_n rises,
+  // so it is first sampled high at the 132nd.
+  task automatic inflow_reset(int cycles, real fraction);
+    longint gaps;
+    gaps = offer_gaps;
+    pulse_rst_between(cycles, fraction);
+    wait_up();
+    if (offer_gaps != gaps)
+      model.fail($sformatf("in_valid low at %0d edges while rst_n acted or the walk ran", offer_gaps - gaps));
+    if (walk_done_edge - rst_rise_edge != 131)
+      model.fail($sformatf("in_ready rose at the %0dth edge after rst_n rose, expected the 131st",
+                           walk_done_edge - rst_rise_edge));
+  endtask
+
+  task automatic test_reset_inflow();
+    logic [31:0] value;
+    int          fill_queues[4];
+    start_run(0);
+    traffic_classes = 4'b1100;
+    traffic_percent = 100;
+    ready_mode = READY_HIGH;
+    traffic_on = 1;
+    wait_edges(300);
+
+    // 3rd edge from 9 before to 9 after a refresh slot, 4 to 12 cycles low
+    for (int round = 0; round < 10; round++) begin
+      longint slot;
+      int     cycles;
+      real    fraction;
+      cycles = 4 + (3 * round + random_below(3)) % 9;
+      fraction = 0.2 + 0.006 * real'(random_below(101));
+      if (round == 3) begin
+        // FLOW_BURST write raised just before the fall
+        // The reset acts before the cfg_clk side can take the request, so
+        // the write must wait through the walk and be acknowledged once.
+        write_reg(flow_addr(23, 0), 32'h0004_0000);
+        @(posedge cfg_clk);
+        while (ctl_ack || !cfg_rst_n) @(posedge cfg_clk);
+        fork
+          control(1, flow_addr(23, 1), 32'h0000_7000, value, 1);
+          inflow_reset(cycles, fraction);
+          begin
+            int acks;
+            bit ack_last;
+            acks = 0;
+            ack_last = 0;
+            @(posedge cfg_clk);
+            while (control_busy) begin
+              if (ctl_ack && !regulator_up) model.fail("ctl_ack while rst_n acts or the walk runs");
+              if (ctl_ack && !ack_last) acks++;
+              ack_last = ctl_ack;
+              @(posedge cfg_clk);
+            end
+            if (acks != 1) model.fail($sformatf("%0d acknowledges of one write held over rst_n", acks));
+          end
+        join
+        read_check(flow_addr(23, 1));
+        read_check(flow_addr(23, 0));
+      end else begin
+        slot = refresh_origin;
+        while (slot < edge_count + 24) slot += 256;
+        while (edge_count < slot + 2 * round - 13) @(tick);
+        inflow_reset(cycles, fraction);
+        $display("NOTE rst_n low for %0d cycles, its 3rd edge %0d edges from a refresh slot", cycles,
+                 rst_fall_edge + 2 - slot);
+      end
+      wait_edges(100 + random_below(100));
+    end
+
+    // four queues take 16 again while out_ready is low
+    fill_queues = '{3, 20, 37, QUEUES - 1};
+    inflow_reset(6, 0.5);
+    traffic_queues = 0;
+    foreach (fill_queues[i]) traffic_queues[fill_queues[i]] = 1;
+    ready_mode = READY_LOW;
+    wait_edges(120);
+    foreach (fill_queues[i]) read_check(ADDR_QCOUNT + 16'(4 * fill_queues[i]));
+    read_check(ADDR_DROP);
+    ready_mode = READY_HIGH;
+    traffic_queues = '1;
+    wait_edges(200);
+
+    // ctl_req held while cfg_rst_n falls and rises, at each cycle of a write
+    // cfg_rst_n drops the access on the cfg_clk side, so the request still
+    // high after it is a new one to the block and to the model.
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [15:0] addr;
+      logic [31:0] burst;
+      real         fraction_ns;
+      int          waited;
+      addr = flow_addr(24, 1);
+      burst = 32'h0000_0300 + 32'(offset);
+      fraction_ns = 2.0 + 1.5 * real'(offset % 5);
+      @(posedge cfg_clk);
+      while (ctl_ack || !cfg_rst_n) @(posedge cfg_clk);
+      ctl_we <= 1;
+      ctl_addr <= addr;
+      ctl_wdata <= burst;
+      ctl_req <= 1;
+      posted.push_back('{POST_REQUEST, 1'b1, addr, burst});
+      control_busy = 1;
+      repeat (offset) @(posedge cfg_clk);
+      #(fraction_ns);
+      cfg_rst_n = 0;
+      posted.push_back('{POST_CFGRESET, 1'b0, 16'd0, 32'd0});
+      repeat (4 + offset % 4) @(posedge cfg_clk);
+      #(fraction_ns);
+      cfg_rst_n = 1;
+      posted.push_back('{POST_REQUEST, 1'b1, addr, burst});
+
+      waited = 0;
+      while (!ctl_ack && waited < 100) begin
+        @(posedge cfg_clk);
+        waited++;
+      end
+      if (ctl_ack) posted.push_back('{POST_ACK, 1'b1, addr, ctl_rdata});
+      else model.fail($sformatf("no ctl_ack after cfg_rst_n for a write held %0d cycles before it", offset));
+      ctl_req <= 0;
+      @(posedge cfg_clk);
+      while (ctl_ack) @(posedge cfg_clk);
+      control_busy = 0;
+      read_check(addr);
+    end
     finish_run(1);
   endtask
 
