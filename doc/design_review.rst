@@ -8,7 +8,7 @@ Tudela-IR Design Review Findings
 The plan was reviewed against the requirements before design work started, and again after its first fixes. Each
 review worked concrete cases through the plan and kept only the faults that a case could show. Rows DR-1 to DR-9
 come from the first review and rows R2-1 to R2-4 from the second. Row T-1 is a fault that the testbench found
-in the design. A test is a run of the testbench with
+in the design, and row T-2 one in the reset timing of ``in_ready`` that was found after release 1.1. A test is a run of the testbench with
 ``+test=NAME``. A run is the record of a layout run in ``runs/``.
 
 Every finding is listed in the table below with its failing case, severity, fix and the test or run that covers it.
@@ -135,6 +135,16 @@ Every finding is listed in the table below with its failing case, severity, fix 
      - A pop stopped in this way lowers ``in_ready`` for the next cycle, so the run of enqueue events breaks and the
        pop goes within 2 edges. The latency bounds state the 2 edges.
      - ``workload``, ``reset_alone``, ``credits``, ``random``
+   * - T-2
+     - With ``in_valid`` held at 1 while ``rst_n`` fell, ``in_ready`` was a plain register that the reset clears
+       at the 3rd ``clk`` edge, so it still showed 1 before that edge. A descriptor was taken at the 3rd edge and
+       lost, because the same edge cleared the input register.
+     - medium
+     - ``in_ready`` is its register ANDed with the synchronized ``rst_n``, so it is 0 as sampled at the 3rd edge.
+       The control port needs no change, because no acknowledge can rise while a reset acts and a request that
+       a reset cuts off is taken again.
+     - ``reset_alone``, whose rst_n pulses with ``in_valid`` held at 1 fail the design before the fix, and every
+       test that judges ``in_ready`` from the 3rd edge after ``rst_n`` falls
 
 2 Findings on the 48-queue derivative
 =====================================

@@ -558,8 +558,8 @@ may be asserted in any order and together.
      - A control request waits without acknowledge and is served after the walk. The through bus is unaffected.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
-     - The ``cfg_clk`` side of the handshake is cleared. ``ctl_ack`` is 0 from the 3rd ``cfg_clk`` edge after
-       ``cfg_rst_n`` falls.
+     - The ``cfg_clk`` side of the handshake is cleared. ``ctl_ack`` is 0 after the 3rd ``cfg_clk`` edge after
+       ``cfg_rst_n`` falls. An acknowledge seen at that edge belongs to an access that has completed.
      - An access already taken by the ``clk`` domain completes (a write takes effect) but is not acknowledged. A new
        request is taken only once the ``clk`` side is idle.
    * - ``bus_rst_n``
@@ -570,8 +570,9 @@ may be asserted in any order and together.
 
 While a reset acts, no port behind it accepts a transfer. Only the 1st and 2nd ``clk`` edges after ``rst_n`` falls
 can still carry a transfer on ``in_*``, and such transfers are lost with the queues. The synchronized ``rst_n``
-takes ``in_ready`` low in the cycle before the 3rd edge, at which the reset acts. Credits given after ``rst_n`` falls are void, and the queue manager
-starts again with 16 credits per queue once ``in_ready`` has risen.
+takes ``in_ready`` low in the cycle before the 3rd edge, at which the reset acts.
+Credits given after ``rst_n`` falls are void, and the queue manager starts again with 16 credits per queue once
+``in_ready`` has risen.
 
 If ``rst_n`` cuts off the acknowledge of an access that the ``clk`` side has completed, so that ``ctl_ack`` does not
 rise for it, the access is performed again after the walk, so a write takes effect after the reset. An access

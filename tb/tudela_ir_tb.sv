@@ -895,7 +895,6 @@ module tudela_ir_tb;
     case (test_name)
       "workload":       test_workload();
       "reset_alone":    test_reset_alone();
-      "reset_inflow":   test_reset_inflow();
       "reset_together": test_reset_together();
       "flow_order":     test_flow_order();
       "collide":        test_collide();
@@ -1004,6 +1003,9 @@ module tudela_ir_tb;
     control(0, ADDR_ID, 0, value, 1);
     read_check(ADDR_QCOUNT + 16'd40);
 
+    // rst_n and cfg_rst_n with requests held through them
+    reset_inflow_cases();
+
     // bus_rst_n alone
     wait_edges(100);
     pulse_bus_reset(6);
@@ -1030,10 +1032,9 @@ module tudela_ir_tb;
                            walk_done_edge - rst_rise_edge));
   endtask
 
-  task automatic test_reset_inflow();
+  task automatic reset_inflow_cases();
     logic [31:0] value;
     int          fill_queues[4];
-    start_run(0);
     traffic_classes = 4'b1100;
     traffic_percent = 100;
     ready_mode = READY_HIGH;
@@ -1139,7 +1140,6 @@ module tudela_ir_tb;
       control_busy = 0;
       read_check(addr);
     end
-    finish_run(1);
   endtask
 
   // ---------------------------------------------------------------------------
