@@ -183,8 +183,8 @@ takes at most one transfer and one release a cycle. ``in_ready`` falls for up to
 slot, which the refresh takes once in 256 cycles, and for one cycle after each pop that two waiting head events
 stop (interface specification, section 4). The second case has no fixed bound, because it depends on how often new
 heads meet. With a due minimum-size descriptor offered in every cycle to random queues and ``out_ready`` at 1,
-``in_ready`` is 0 on 6.5 to 8.4% of the cycles, so the ingress takes about 711 M descriptors/s at 770 MHz (710.71
-M/s in the bench's ``workload`` test, run r09), which is 19% above the line rate. Control accesses to flow records
+``in_ready`` is 0 on 7.8 to 7.9% of the cycles (run b03), so the ingress takes about 709 M descriptors/s at
+770 MHz, which is 19% above the line rate. Control accesses to flow records
 take slots too, but they are rare in operation.
 
 4 Memories
