@@ -192,12 +192,13 @@ proc destroy_wires {nets} {
     return $count
 }
 
-# Global routing of the changed nets, then detailed routing. A pin that the
-# router finds no access to (DRT-1231) can sit on a net that was not touched:
-# that net loses its wires too and routing starts again, at most three times.
-# After a third DRT-1231 every signal net loses its wires and the detailed
-# router routes the block once more from the global routing guides (run r12
-# stopped after three rounds of DRT-1231, each on another net).
+# Global routing of the changed nets, then detailed routing. Where the
+# incremental detailed routing stops on a pin without an access point
+# (DRT-1231) or leaves violations, every signal net loses its wires and the
+# block is routed again from the global routing guides, which the database
+# keeps for every net. Destroying only the named nets' wires and routing again
+# was not enough in runs r12 and r13: r12 stopped after three rounds of
+# DRT-1231, and r13's derivative was left with 137 violations after one.
 proc reroute_changes {block snapshot log_prefix} {
     set nets [changed_nets $block $snapshot]
     puts "rerouting [llength $nets] nets, [destroy_wires $nets] of them had wires"
@@ -220,49 +221,39 @@ proc reroute_changes {block snapshot log_prefix} {
     puts "nets of two pins or more without wires outside the rerouted nets: [llength $bare] [lrange $bare 0 9]"
     global_route -end_incremental -congestion_report_file ${log_prefix}_congestion.rpt -verbose
 
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set log ${log_prefix}_detailed_$attempt.log
-        utl::teeFileBegin $log
-        set failed [catch {detailed_route -output_drc ${log_prefix}_drc.rpt -verbose 1} message]
-        utl::teeFileEnd
-        if {!$failed} {
-            return [drc_count ${log_prefix}_drc.rpt]
+    set log ${log_prefix}_detailed_1.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route -output_drc ${log_prefix}_drc.rpt -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+        set violations [drc_count ${log_prefix}_drc.rpt]
+        if {!$violations} {
+            return 0
         }
+        puts "incremental detailed routing left $violations violations"
+    } else {
         set handle [open $log]
-        set text [read $handle]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
         close $handle
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
         if {![llength $pins]} {
             error "detailed routing stopped: $message"
         }
-        set extra {}
-        foreach {match pin} $pins {
-            set split [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} {
-                error "detailed routing names an unknown pin $pin"
-            }
-            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend extra [$iterm getNet]
-            }
-        }
-        puts "DRT-1231 on [llength $extra] nets: their wires are destroyed and routing starts again"
-        destroy_wires $extra
+        puts "incremental detailed routing stopped on [expr {[llength $pins] / 2}] pins without access (DRT-1231)"
     }
+
     set signal {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} {
             lappend signal $net
         }
     }
-    puts "DRT-1231 three times: [destroy_wires $signal] signal nets lose their wires and the block is routed again"
+    puts "[destroy_wires $signal] nets lose their wires, and the block is routed again from its guides"
     set log ${log_prefix}_detailed_all.log
     utl::teeFileBegin $log
     set failed [catch {detailed_route -output_drc ${log_prefix}_drc.rpt -verbose 1} message]
     utl::teeFileEnd
     if {$failed} {
-        error "detailed routing of the whole block stopped after three rounds of DRT-1231: $message"
+        error "detailed routing of the whole block stopped: $message"
     }
     return [drc_count ${log_prefix}_drc.rpt]
 }
