@@ -192,14 +192,16 @@ proc destroy_wires {nets} {
     return $count
 }
 
-# Global routing of the changed nets, then detailed routing. Where the
-# incremental detailed routing stops on a pin without an access point
-# (DRT-1231) or leaves violations, every signal net loses its wires and the
-# block is routed again from the global routing guides, which the database
-# keeps for every net. Destroying only the named nets' wires and routing again
-# was not enough in runs r12 and r13: r12 stopped after three rounds of
-# DRT-1231, and r13's derivative was left with 137 violations after one.
-proc reroute_changes {block snapshot log_prefix} {
+# Global routing of the changed nets, then detailed routing. A pin that the
+# router finds no access to (DRT-1231) can sit on a net that was not touched:
+# that net loses its wires too and routing starts again, at most three times.
+# With full set, every signal net loses its wires before the detailed router
+# first runs, and the block is routed from the global routing guides, which
+# the database keeps for every net. In run r13 a detailed routing started
+# again in the session after DRT-1231 left 131 and 137 violations, whether
+# one net or every net had lost its wires, so the full routing must be the
+# session's first.
+proc reroute_changes {block snapshot log_prefix {full 0}} {
     set nets [changed_nets $block $snapshot]
     puts "rerouting [llength $nets] nets, [destroy_wires $nets] of them had wires"
     order_pins $block
@@ -221,41 +223,55 @@ proc reroute_changes {block snapshot log_prefix} {
     puts "nets of two pins or more without wires outside the rerouted nets: [llength $bare] [lrange $bare 0 9]"
     global_route -end_incremental -congestion_report_file ${log_prefix}_congestion.rpt -verbose
 
-    set log ${log_prefix}_detailed_1.log
-    utl::teeFileBegin $log
-    set failed [catch {detailed_route -output_drc ${log_prefix}_drc.rpt -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} {
-        set violations [drc_count ${log_prefix}_drc.rpt]
-        if {!$violations} {
-            return 0
+    if {$full} {
+        set signal {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} {
+                lappend signal $net
+            }
         }
-        puts "incremental detailed routing left $violations violations"
-    } else {
+        puts "[destroy_wires $signal] nets lose their wires, and the block is routed from its guides"
+        set log ${log_prefix}_detailed_all.log
+        utl::teeFileBegin $log
+        set failed [catch {detailed_route -output_drc ${log_prefix}_drc.rpt -verbose 1} message]
+        utl::teeFileEnd
+        if {$failed} {
+            error "detailed routing of the whole block stopped: $message"
+        }
+        return [drc_count ${log_prefix}_drc.rpt]
+    }
+
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set log ${log_prefix}_detailed_$attempt.log
+        utl::teeFileBegin $log
+        set failed [catch {detailed_route -output_drc ${log_prefix}_drc.rpt -verbose 1} message]
+        utl::teeFileEnd
+        if {!$failed} {
+            return [drc_count ${log_prefix}_drc.rpt]
+        }
         set handle [open $log]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+        set text [read $handle]
         close $handle
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
         if {![llength $pins]} {
             error "detailed routing stopped: $message"
         }
-        puts "incremental detailed routing stopped on [expr {[llength $pins] / 2}] pins without access (DRT-1231)"
-    }
-
-    set signal {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            lappend signal $net
+        set extra {}
+        foreach {match pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "detailed routing names an unknown pin $pin"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend extra [$iterm getNet]
+            }
         }
+        puts "DRT-1231 on [llength $extra] nets: their wires are destroyed and routing starts again"
+        destroy_wires $extra
     }
-    puts "[destroy_wires $signal] nets lose their wires, and the block is routed again from its guides"
-    set log ${log_prefix}_detailed_all.log
-    utl::teeFileBegin $log
-    set failed [catch {detailed_route -output_drc ${log_prefix}_drc.rpt -verbose 1} message]
-    utl::teeFileEnd
-    if {$failed} {
-        error "detailed routing of the whole block stopped: $message"
-    }
-    return [drc_count ${log_prefix}_drc.rpt]
+    error "detailed routing stopped on pins without access three times"
 }
 
 proc drc_count {report} {

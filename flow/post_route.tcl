@@ -64,7 +64,9 @@ set changes [cell_changes $block $snapshot]
 # Routing of the changed nets
 # =============================================================================
 
-set violations [reroute_changes $block $snapshot $report_dir/5_3_post_route]
+# The whole block is routed again, because incremental routing after the
+# repair met pins without access (DRT-1231) in runs r12 and r13
+set violations [reroute_changes $block $snapshot $report_dir/5_3_post_route 1]
 check_antennas -report_file $report_dir/5_3_antennas.txt
 write_db $build_dir/5_3_post_route.odb
 
