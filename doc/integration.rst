@@ -49,7 +49,9 @@ nothing else. The grade is signed off at 833 MHz after its round 2 on that revis
 more cells to SLVT and added one hold buffer. All three gave SIGNOFF PASS in one ``make signoff`` of commit 2a6a82e
 in a fresh clone with an empty build folder (runs r09, e03 and g03), whose base and ECO databases are byte-equal
 to those of release 1.0.1 (runs r07 and e02). Release 1.1 carries the three revisions, and its base and ECO databases
-are those of release 1.0.1. Figures marked r07 and e02 in these notes hold for release 1.1 too, and figures marked
+are those of release 1.0.1. Its netlists predate the ``in_ready`` fix of the interface specification, section 11:
+in them ``in_ready`` is a plain register, which still takes a descriptor at the 3rd ``clk`` edge after ``rst_n``
+falls, so with those views the queue manager must count the transfers of the first three edges as lost. Figures marked r07 and e02 in these notes hold for release 1.1 too, and figures marked
 g03 come from the grade. Release 1.0 (commit cd18020, runs r06 and e01) had other databases, and its views must
 not be mixed with those of 1.0.1 or 1.1. The pins, floorplan and power grid are those of the frozen base and are
 shared by all revisions.
@@ -248,7 +250,7 @@ The skew between the port registers of one clock was at most 20.1 ps at SS in r0
      - of the chain's clock
 
 ``in_credit_valid``, ``out_valid`` and ``ctl_ack`` come straight from registers, and ``in_ready`` from its
-register through one AND with the synchronized ``rst_n``. ``in_valid`` and ``out_ready`` drive only a first
+register through one AND with the synchronized ``rst_n`` (a plain register in the views of release 1.1). ``in_valid`` and ``out_ready`` drive only a first
 register stage. The reset pins are timed to the first synchronizer stage only,
 within one period of their clock.
 
@@ -340,7 +342,9 @@ section gives other values. What differs at the ports is given in the interface 
 queue manager must leave class 3 unused, because a descriptor for queues 48 to 63 is dropped without a credit.
 
 The figures of this section come from run q04, which rebuilt the derivative with its clock entry and gave SIGNOFF
-PASS at 1.25 ns (``runs/q04_clock_entry.rst``); the derivative is not part of a release yet. The figures are
+PASS at 1.25 ns (``runs/q04_clock_entry.rst``); the derivative is not part of a release yet. Run q09 laid it out
+again with the ``in_ready`` fix and gave SIGNOFF PASS at 1.25 ns with setup +41.1 ps, hold +2.0 ps at FF and 13.4 ps
+at SS, 0.74% static drop and 82.4 mW (``runs/r13_reset_fix_build.rst``); outline, macros and pins are unchanged. The figures are
 listed in the table below.
 
 .. list-table::

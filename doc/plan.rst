@@ -524,9 +524,11 @@ the ECO's size.
 11 Status
 =========
 
-The RTL is frozen at commit 671aad8, whose RTL files were last changed in commit 3a79bc1. The coverage check gave
+The RTL was frozen at commit 671aad8, whose RTL files were last changed in commit 3a79bc1. The coverage check gave
 99.6% of lines and 99.1% of branches there, with no exclusion. A later RTL change needs a reason from a report, a
-review row or a failing test.
+review row or a failing test. One has been made since: design review T-2 led to ``in_ready`` being ANDed with the
+synchronized ``rst_n`` in commit e8e3290, and the coverage stayed at 99.6% and 99.1% (run b03). That change alters
+the netlist function of every level, so each level is laid out again (run r13).
 
 The base was frozen at commit 185594b, whose ``make signoff`` gave SIGNOFF PASS for ``tudela_ir`` at 770 MHz
 (run r06). A later build of the same scripts from an empty folder gave another database (51,380 routed cells against
@@ -588,8 +590,11 @@ placement, the base's tree stage gave one of two databases that hold the same ob
 and four new repair buffers in another order. The first difference comes from the setup repair, which runs on
 the stage's eight threads; global routing visits nets in database order, and r12's base diverged and stopped in
 post-route repair. With ``repair_timing`` on one thread, eight runs gave one and the same database, which differs
-from release 1.1's; that change is not in the flow yet, since the released levels would then have to be rebuilt
-and signed off anew.
+from release 1.1's. Since the ``in_ready`` fix lays every level out again in any case, every repair of the flow and
+of the ECO rounds now runs on one thread, and five runs of run r13's base tree stage gave one database. The
+post-route stage of r13 met pins without access (DRT-1231) in its incremental routing, and a detailed routing
+started again in the same session left violations, so that stage now routes the whole block from its guides
+(``runs/r13_reset_fix_build.rst``).
 
 12 The 48-queue derivative
 ==========================

@@ -8,7 +8,10 @@ day reaches it. A 544-bit bus from the packet buffer passes through the block on
 flat level, `tudela_ir`, of 46,354 synthesized cells (51,416 routed) and twelve `fakeregfile_128x64` macros. It is
 signed off at 770 MHz, brought to 800 MHz by a timing ECO on the frozen routed database (`tudela_ir_eco`), and to
 833 MHz by a further ECO round of that revision (`tudela_ir_g833`). A derivative with 48 queues (16 ports by 3
-classes) and ten macros, `tudela_ir_q48`, is implemented on its own and signed off at 800 MHz.
+classes) and ten macros, `tudela_ir_q48`, is implemented on its own and signed off at 800 MHz. The released layouts
+and their figures below are of the RTL before commit e8e3290, which mends the reset timing of `in_ready` (design
+review T-2). With the mended RTL the base and the derivative are laid out again and signed off (runs r13 and q09,
+below); its ECO revision and grade are open.
 
 ![Routed layout, run r07](runs/r07_final.png)
 
@@ -43,7 +46,7 @@ from the sign-off command unless the table says otherwise.
 | Enqueue rate | above 595.24 M descriptors/s | 710.71 M/s at 770 MHz (`workload`); 759.58 M/s in the workload at `+period_ns=1.2` (the grade's power run) | r09, g03 |
 | Release rate | above 595.24 M descriptors/s | 676.83 M/s at 770 MHz (`workload`); 729.38 M/s in the workload at `+period_ns=1.2` (the grade's power run) | r09, g03 |
 | ECO size | at most 4% of instances, SLVT at most 28% | ECO: 29 cells resized (threshold swaps) and 1 buffer added, none removed or moved: 30 of 51,416, 0.06%. Grade, all rounds: 279 resized and 2 added, 281 of 51,416, 0.55% (limit 2,056; project ECO size check) | e03, g03 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes, gate-level runs pass on every netlist, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants | r09, e03, g03 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes, gate-level runs pass on every netlist, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants (r09, e03, g03); on the mended RTL, every run passes, 99.6% and 99.1%, 29 of 30 and 19 of 20 mutants (b03, 15558a6; gate-level runs pass on the netlists of runs r13 and q09) | r09, e03, g03, b03 |
 
 ### The 48-queue derivative
 
@@ -68,8 +71,30 @@ not declared (below).
 | SLVT share | at most 28%, below about 22% in the flow | 0.2% (project layout report) | q04 |
 | Clock trees | slew, skew and insertion measured by the project | `clk`: entry buffer 3.0 um from the pin, port load 2.5 fF (28.3 fF in q02); 118.9 ps worst slew (input of the head-store gates' root buffer, 157 um from the entry; 181.4 ps in q02), 239.7 to 296.4 ps insertion, 56.7 ps skew at SS; passes at every corner and mode (clock-tree check at 1.25 ns) | q04 |
 | Enqueue and release rates | above 595.24 M descriptors/s at 1.25 ns | 746.6 and 713.4 M/s (`workload`) | q04, b02 |
-| Bench, coverage, mutants | as for the base, at 48 queues | every run passes, gate-level runs pass, 99.6% lines and 99.1% branches, 29 of 30 and 19 of 20 mutants; the same at 64 queues from commit 6958e11 | q04, b02 |
+| Bench, coverage, mutants | as for the base, at 48 queues | every run passes, gate-level runs pass, 99.6% lines and 99.1% branches, 29 of 30 and 19 of 20 mutants (q04, b02); on the mended RTL, every run passes, 99.6% and 99.1%, 29 of 30 and 19 of 20 mutants (b03, 15558a6) | q04, b02, b03 |
 | Class 3 | dropped, counted, no credit at 48 queues | `credits` checks it at 48 queues; `make bench-class3-bad` fails a top that serves class 3 | b02 |
+
+### The mended RTL, run r13
+
+Run r13 laid out the RTL with the `in_ready` fix: one `make -j2 signoff` of commit 43edf8f in a fresh clone whose
+build folder was empty, continued from the post-route stage at commit 7c8769b after that stage's change
+(`runs/r13_reset_fix_build.rst`). The base and the derivative were then signed off with `make signoff-level
+SIGNOFF_ARGS=--record` and `make q48-signoff-level SIGNOFF_ARGS=--record` on that build, which renewed their rows
+of `runs/signoff.csv`. The base gave **SIGNOFF PASS** for `tudela_ir` at 770 MHz (28 checks passed), and every project check passed on both levels. The derivative gave **SIGNOFF PASS** for `tudela_ir_q48` at 800 MHz (28 checks passed, its outline goal among them). The ECO revision and the grade are not signed off on the mended RTL:
+ECO round 1 routed with +8.4 ps of setup at 1.25 ns and +0.4 ps of hold at FF and 0 violations (flow's report),
+and the grade's round 2 did not run. The figures are listed in the table below.
+
+| Target | Specification | Base `tudela_ir`, run r13 | Derivative `tudela_ir_q48`, run q09 |
+|---|---|---|---|
+| Main clock | 770 MHz on the base, 800 MHz on the derivative, at SS, 5% OCV | setup +28.6 ps at 1.2987 ns, TNS 0, modes func and shift | setup +41.1 ps at 1.25 ns, TNS 0, modes func and shift |
+| Hold | at SS and FF, 8 ps uncertainty | +1.8 ps at FF, +11.5 ps at SS | +2.0 ps at FF, +13.4 ps at SS |
+| Slew, capacitance, fanout | cell library limits | no violation (worst slew 299.1 ps of 320) | no violation (worst slew 273.1 ps of 320) |
+| Size | about 48,000 cells (base), about 39,000 (derivative) | 47,130 cells synthesized (776 more than before the fix, cause not read), 51,936 routed | 39,783 cells synthesized, 44,402 routed; die 19,963 um2 (goal 19,150 to 20,250 passed) |
+| Routing | M2 to M7 for signals | 0 violations, 0 opens and 0 shorts; drc and lvs pass | 0 violations, 0 opens and 0 shorts; drc and lvs pass |
+| Static IR drop | 3% per rail | 1.00% (VSS), 0.97% (VDD) | 0.74% (VSS), 0.70% (VDD) |
+| Power | (figure only) | 96.1 mW at TT in `workload` at 770 MHz (estimate) | 82.4 mW at TT in `workload` at 800 MHz (estimate) |
+| Clock trees | port skew within the limits | `clk` port skew 15.9 ps at SS, 48.9 ps worst clock slew at TT | `clk` port skew 20.8 ps at SS, 28.0 ps worst clock slew at TT |
+| Bench, coverage, mutants | as for release 1.1 | every run passes, gate-level runs pass, 99.6% and 99.1%, 29 of 30 and 19 of 20 mutants (b03) | every run passes, gate-level runs pass, 99.6% and 99.1%, 29 of 30 and 19 of 20 mutants (b03) |
 
 ## Release 1.1
 
@@ -77,7 +102,9 @@ Release 1.1 is commit f7b55e1. It differs from commit 2a6a82e only by the record
 2a6a82e wrote (`runs/signoff.csv`, which gained the grade's rows), so its build is that of 2a6a82e (runs r09, e03
 and g03). The release runs of the sign-off command (`--release`) of the three levels passed from a checkout of
 f7b55e1 on that build (`runs/rel11_release.rst`). It holds the 770 MHz base (`tudela_ir`), the 800 MHz ECO
-revision (`tudela_ir_eco`, round 1) and the 833 MHz grade (`tudela_ir_g833`, round 2). Its base and ECO databases
+revision (`tudela_ir_eco`, round 1) and the 833 MHz grade (`tudela_ir_g833`, round 2). Its RTL has the reset
+fault of design review T-2: `in_ready` is a plain register, so a descriptor offered at the 3rd `clk` edge after
+`rst_n` falls is taken and lost. Its base and ECO databases
 and views are those of release 1.0.1, apart from the dates in GDS and SPEF.
 
 ## Release 1.0.1
@@ -95,11 +122,17 @@ and e01, so its databases were not rebuilt from an empty folder (`runs/rel1_rele
 
 ## Freeze
 
-The RTL is frozen at commit 671aad8; its files (`rtl/`, `models/`, `design.json`) were last changed in commit
-3a79bc1, apart from the derivative's top `rtl/tudela_ir_q48.sv`, which only sets `QUEUES` to 48 on `tudela_ir`. The base is frozen at commit 4420dd3: netlist function, floorplan, macros, pins and power grid, and the
-scripts that build its database, so that `make` rebuilds it. It was first frozen at 185594b; its build scripts
-changed once since, so that two builds give the same database (`doc/plan.rst`, section 11). The 800 MHz and
-833 MHz work is a set of ECO rounds on its final database (`eco/`).
+The RTL was frozen at commit 671aad8 (files last changed in commit 3a79bc1, apart from the derivative's top
+`rtl/tudela_ir_q48.sv`, which only sets `QUEUES` to 48 on `tudela_ir`). It changed once since, in commit e8e3290,
+where `rtl/ir_ingress.sv` ANDs `in_ready` with the synchronized reset (design review T-2); `design.json` is
+byte-equal to that of release 1.1. The base of releases 1.0.1 and 1.1 was frozen at commit 4420dd3: netlist function, floorplan, macros, pins and
+power grid, and the scripts that build its database. It was first frozen at 185594b, and its build scripts
+changed once before release 1.1, so that two builds give the same database (`doc/plan.rst`, section 11). The
+`in_ready` fix changes its netlist function, and the build scripts changed again in commits e8e3290 (every repair
+on one thread) and 7c8769b (the post-route stage routes the whole block), so `make` on main builds the mended
+base of run r13, and release 1.1's databases are rebuilt from commit 2a6a82e. Floorplan, macros, pins, power grid
+and margins are unchanged. The 800 MHz and 833 MHz work is a set of ECO rounds on the base's final database
+(`eco/`); every round script runs on the mended base as well, so none is left outside the build.
 
 ## What is closed and what is open
 
@@ -110,11 +143,13 @@ repair, fill and GDS to the hand-off views, the sign-off of the 770 MHz base, of
 the 833 MHz grade (runs r09, e03 and g03), their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF, SDC of each mode, pin order), the ECO size and frozen-shape checks, and a build that repeats: three builds
 from empty folders (runs r07, r08 and r09) gave byte-equal databases from synthesis to ECO round 1, and two (runs
-g02 and g03) byte-equal databases of the grade's round 2 (but see run r12 under open). The engine's stage
+g02 and g03) byte-equal databases of the grade's round 2, with the flow of release 1.1 (but see run r12 under
+open). The engine's stage
 registers stay without clock gates, settled by measurement in `doc/plan.rst`, section 8. The project's own checks
 (floorplan and chains, scan shift simulation, four-state simulation, layout report, clock-tree check, ECO size,
 frozen shapes) each fail on their bad input (`make checks-bad`, `make check-clock-tree-bad`, `make
-check-eco-size-bad`, `make check-frozen-shapes-bad`).
+check-eco-size-bad`, `make check-frozen-shapes-bad`). The bench's `reset_alone` holds `in_valid` at 1 through
+`rst_n` pulses that fall between edges, and fails the RTL before the `in_ready` fix (run b03).
 
 The 833 MHz grade is one round (`eco/g833_round_2.tcl`) on ECO round 1. It swapped to SLVT the 250 cells that
 the most failing endpoints at 1.2 ns share and added one hold buffer, which took WNS from -39.7 to +10.4 ps (runs
@@ -130,16 +165,21 @@ clock-tree check reads the SDC at the period of the level that it judges, states
 gives the load of each clock pin.
 
 Open:
-- Release 1.2 is not declared. Run r12, `make -j2 signoff` of commit a5f24e4 from an empty build folder, stopped
-  in the base's post-route stage: its incremental detailed routing met a pin without an access point (DRT-1231)
-  three times (`runs/r12_four_levels.rst`). The cause lies earlier: from the same placement the tree stage gives
-  one of at least two databases, with the same objects numbered in another order, because its setup repair runs
-  on eight threads; routing then diverged from release 1.1's. In 13 runs of the base's tree stage as the flow
-  runs it, 9 gave release 1.1's database and 4 r12's; with `repair_timing` on one thread, 8 of 8 gave one and the
-  same database, which is neither. Putting every repair on one thread is the candidate fix, but then the released
-  levels can no longer be rebuilt byte-equal to release 1.1 and must be signed off anew; it is not in the flow.
-  The post-route stage has no remedy beyond three rounds of destroying the named nets' wires. Release 1.2 needs a
-  build from an empty folder that completes with SIGNOFF PASS on all four levels, and the release runs.
+- The ECO revision and the grade of the mended RTL are not signed off. Run r13 (`make -j2 signoff` of commit 43edf8f in a fresh
+  clone with an empty build folder, continued at commit 7c8769b) built all four levels through routing with 0
+  violations, but the post-route stage's incremental routing met pins without access (DRT-1231) on the base and
+  the derivative, and a second detailed routing in the same session left 131 and 137 violations
+  (`runs/r13_reset_fix_build.rst`). The post-route stage now routes the whole block from its guides in the
+  session's first detailed routing. With it, the base and the derivative routed with 0 violations and gave
+  SIGNOFF PASS (runs r13 and q09, above). ECO round 1 also routed with 0 violations (+8.4 ps of setup at 1.25 ns
+  and +0.4 ps of hold at FF in the flow's report), but the build was stopped before its views, the grade's round 2
+  and their sign-off, so `tudela_ir_eco` and `tudela_ir_g833` are not signed off on the mended RTL, and their rows
+  of `runs/signoff.csv` are still those of release 1.1. A build of all four levels from an empty folder (`make -j2
+  signoff`, about 4 h) is needed to close them.
+- Release 1.2 is not declared. The flow now runs every repair on one thread, which run r12 named as the cure for
+  its tree stage's two possible databases (four repeats of r13's base tree stage were byte-equal), and the RTL has
+  changed, so no build from main can be byte-equal to release 1.1. A release of the mended design needs a build
+  from an empty folder with SIGNOFF PASS on all four levels, and the release runs.
 - The derivative's `clk` tree still has 118.9 ps of slew at SS at the input of the root buffer of the head-store
   gates' tree, against 73.2 ps on the base. The entry buffer took the wire off the pin (28.3 to 2.5 fF), but the
   157 um from the entry buffer to that root, which the tree builder puts at the centre of the 48 gates, is one
@@ -156,8 +196,8 @@ Open:
 
 Known weaknesses:
 - One mutant survives the bench in the draw of all modules and one in control logic at each size, 29 of 30 and
-  19 of 20 caught at both (`runs/b02_bench_q48.rst`, commit 6958e11). Survivors 15 (64 queues) and 101 (48) keep a
-  queue macro's read enable on, survivor 12 (48) inverts one head-store clock gate, which writes the entry half a
+  19 of 20 caught at both (`runs/b02_bench_q48.rst`, commit 6958e11, and `runs/b03_reset_inflow.rst`, commit
+  15558a6). Survivors 15 (64 queues) and 100 (48; 101 in b02's draw) keep a queue macro's read enable on, survivor 12 (48) inverts one head-store clock gate, which writes the entry half a
   cycle early, and survivor 93 (64) needs an unsorted sorter; no test at the ports reaches them. Survivor 29 at 64
   queues now fails `control`, whose new case reads the last row of section 10 of the interface specification as
   specified behaviour (a clamped frame), as `spread` does.
@@ -175,10 +215,15 @@ Known weaknesses:
 - The post-route stage of the frozen base leaves the case analysis of mode `shift` set after its second hold
   repair, so its last report lines are timed with it (`runs/r06_lean_base.rst`). The ECO round removes it.
 - Two tool commands gave other results from run to run: `optimize_mirroring` (replaced by `flow/mirror.tcl`) and
-  the repairs with a multithreaded timer (the timer now runs on one thread, and each net's pins are put in name
-  order after repairs). Four builds (r07, r08, r09, r11) gave equal databases, but run r12 showed a further cause:
-  `repair_timing` on eight threads numbers its new objects in an order that changes from run to run (above).
-  Setting `ECO_THREADS` changes ECO round 1's thread count and therefore its result.
+  the repairs with a multithreaded timer (the timer runs on one thread, and each net's pins are put in name order
+  after repairs). Four builds (r07, r08, r09, r11) gave equal databases, but run r12 showed a further cause:
+  `repair_timing` on eight threads numbered its new objects in an order that changed from run to run. Every
+  repair now runs on one thread; five runs of r13's base tree stage gave one database, and no whole build has
+  been repeated with it yet. Setting `ECO_THREADS` changes ECO round 1's thread count and therefore its result.
+- A detailed routing started again in one OpenROAD session after DRT-1231 left violations in run r13. The
+  post-route stage therefore routes the whole block from its guides, which costs about as long as the routing
+  stage's detailed routing. The ECO rounds still answer DRT-1231 by destroying the named nets' wires and routing
+  again in the session, which was enough in runs e01 to e03 and g02 to g03 but is exposed to the same fault.
 - Incremental detailed routing of the whole block needs about 24 GB, so no two can run side by side on a 47 GB
   machine.
 
