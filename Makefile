@@ -190,10 +190,10 @@ define run_eco_stage
 endef
 
 define eco_round
-$(E)/round_$(1).sha: $(SETTINGS) flow/incremental.tcl flow/pins.tcl flow/extract.tcl flow/gds.tcl eco/round_$(1).tcl $(SDC) $(word $(1),$(ECO_STARTS)) $(B)/kit/unpacked FORCE
+$(E)/round_$(1).sha: $(SETTINGS) flow/incremental.tcl flow/pins.tcl flow/extract.tcl flow/gds.tcl eco/access.tcl eco/run_round.sh eco/round_$(1).tcl $(SDC) $(word $(1),$(ECO_STARTS)) $(B)/kit/unpacked FORCE
 	$$(stamp)
 $(E)/round_$(1).odb: $(E)/round_$(1).sha
-	$$(call run_eco_stage,round_$(1),$(HEAVY) $(OR_RUN) eco/round_$(1).tcl)
+	$$(call run_eco_stage,round_$(1),$(HEAVY) eco/run_round.sh $(OR_RUN) eco/round_$(1).tcl)
 endef
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
@@ -216,12 +216,12 @@ G833_FINAL     := $(G)/round_$(lastword $(G833_ROUNDS))
 G833_PERIOD_PS := 1200
 
 define g833_round
-$(G)/round_$(1).sha: $(SETTINGS) flow/incremental.tcl flow/pins.tcl flow/extract.tcl flow/gds.tcl eco/g833_swaps.tcl \
+$(G)/round_$(1).sha: $(SETTINGS) flow/incremental.tcl flow/pins.tcl flow/extract.tcl flow/gds.tcl eco/access.tcl eco/run_round.sh eco/g833_swaps.tcl \
         eco/g833_round_$(1).tcl $(SDC) $(if $(filter $(1),$(firstword $(G833_ROUNDS))),$(E)/round_1.odb,$(G)/round_$(shell expr $(1) - 1).odb) \
         $(B)/kit/unpacked FORCE
 	$$(stamp)
 $(G)/round_$(1).odb: $(G)/round_$(1).sha
-	$$(call run_g833_stage,round_$(1),$(HEAVY) $(OR_RUN) eco/g833_round_$(1).tcl)
+	$$(call run_g833_stage,round_$(1),$(HEAVY) eco/run_round.sh $(OR_RUN) eco/g833_round_$(1).tcl)
 endef
 
 define run_g833_stage

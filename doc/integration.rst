@@ -51,7 +51,10 @@ in a fresh clone with an empty build folder (runs r09, e03 and g03), whose base 
 to those of release 1.0.1 (runs r07 and e02). Release 1.1 carries the three revisions, and its base and ECO databases
 are those of release 1.0.1. Its netlists predate the ``in_ready`` fix of the interface specification, section 11:
 in them ``in_ready`` is a plain register, which still takes a descriptor at the 3rd ``clk`` edge after ``rst_n``
-falls, so with those views the queue manager must count the transfers of the first three edges as lost. Figures marked r07 and e02 in these notes hold for release 1.1 too, and figures marked
+falls, so with those views the queue manager must count the transfers of the first three edges as lost. The
+mended RTL is laid out by ``make`` on main: its base gave SIGNOFF PASS at 770 MHz in run r14 (setup +23.4 ps at
+SS, hold +1.7 ps at FF, ``runs/r14_mended_build.rst``), while its ECO
+revision and grade are not signed off on it yet, so no view set of the mended RTL covers all levels. Figures marked r07 and e02 in these notes hold for release 1.1 too, and figures marked
 g03 come from the grade. Release 1.0 (commit cd18020, runs r06 and e01) had other databases, and its views must
 not be mixed with those of 1.0.1 or 1.1. The pins, floorplan and power grid are those of the frozen base and are
 shared by all revisions.
@@ -342,10 +345,10 @@ section gives other values. What differs at the ports is given in the interface 
 queue manager must leave class 3 unused, because a descriptor for queues 48 to 63 is dropped without a credit.
 
 The figures of this section come from run q04, which rebuilt the derivative with its clock entry and gave SIGNOFF
-PASS at 1.25 ns (``runs/q04_clock_entry.rst``); the derivative is not part of a release yet. Run q09 laid it out
-again with the ``in_ready`` fix and gave SIGNOFF PASS at 1.25 ns with setup +41.1 ps, hold +2.0 ps at FF and 13.4 ps
-at SS, 0.74% static drop and 82.4 mW (``runs/r13_reset_fix_build.rst``); outline, macros and pins are unchanged. The figures are
-listed in the table below.
+PASS at 1.25 ns (``runs/q04_clock_entry.rst``); the derivative is not part of a release yet. With the ``in_ready``
+fix it was laid out again from an empty build folder in run q10 and gave SIGNOFF PASS at 1.25 ns with setup
++39.7 ps, hold +0.9 ps at FF and +13.5 ps at SS, 0.74% static drop and 82.4 mW (``runs/r14_mended_build.rst``);
+outline, macros and pins are unchanged. The figures are listed in the table below.
 
 .. list-table::
    :header-rows: 1

@@ -528,7 +528,7 @@ The RTL was frozen at commit 671aad8, whose RTL files were last changed in commi
 99.6% of lines and 99.1% of branches there, with no exclusion. A later RTL change needs a reason from a report, a
 review row or a failing test. One has been made since: design review T-2 led to ``in_ready`` being ANDed with the
 synchronized ``rst_n`` in commit e8e3290, and the coverage stayed at 99.6% and 99.1% (run b03). That change alters
-the netlist function of every level, so each level is laid out again (run r13).
+the netlist function of every level, so each level is laid out again (runs r13 and r14).
 
 The base was frozen at commit 185594b, whose ``make signoff`` gave SIGNOFF PASS for ``tudela_ir`` at 770 MHz
 (run r06). A later build of the same scripts from an empty folder gave another database (51,380 routed cells against
@@ -595,6 +595,14 @@ of the ECO rounds now runs on one thread, and five runs of run r13's base tree s
 post-route stage of r13 met pins without access (DRT-1231) in its incremental routing, and a detailed routing
 started again in the same session left violations, so that stage now routes the whole block from its guides
 (``runs/r13_reset_fix_build.rst``).
+
+Run r14 built the same scripts and RTL from an empty folder again (``runs/r14_mended_build.rst``). The base and
+the derivative routed with 0 violations and gave SIGNOFF PASS (setup +23.4 ps at 1.2987 ns and +39.7 ps at
+1.25 ns, hold +1.7 and +0.9 ps at FF), but their routed databases differ from those of run r13, so a whole build
+does not repeat yet. Its ECO round 1 met DRT-1231 in its incremental routing, and the routing started again in
+the same session left 10 violations. An ECO round now ends its session on DRT-1231, lists the nets of the pins
+named, and runs again from its start in a new session, which takes those nets' wires off before its first
+detailed routing (``eco/access.tcl``, ``eco/run_round.sh``).
 
 12 The 48-queue derivative
 ==========================

@@ -19,6 +19,7 @@ set eco_dir    [expr {[info exists ::env(G833_DIR)] ? $::env(G833_DIR) : "build/
 set eco_report $eco_dir/reports/round_$round
 set threads    $route_thread_count
 file mkdir $eco_dir/reports
+source eco/access.tcl
 
 set_stage_threads $threads
 extract_in_child $start_db $eco_dir/round_${round}_start.spef

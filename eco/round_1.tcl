@@ -16,6 +16,7 @@ set eco_dir    [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/${
 set eco_report $eco_dir/reports/round_$round
 set threads    [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $route_thread_count}]
 file mkdir $eco_dir/reports
+source eco/access.tcl
 
 set_stage_threads $threads
 extract_in_child $build_dir/6_final.odb $eco_dir/round_${round}_start.spef

@@ -2,19 +2,19 @@ name,figure,value
 tudela_ir,bench_cycles,4984
 tudela_ir,bench_enqueue_mfps,710.71
 tudela_ir,bench_release_mfps,676.83
-tudela_ir,cell_area_um2,8495.43
+tudela_ir,cell_area_um2,8496.09
 tudela_ir,core_area_um2,23185.4
 tudela_ir,die_area_um2,24547.1
 tudela_ir,excepted_endpoints,3546
 tudela_ir,exceptions,11
-tudela_ir,hold_slack_ns,0.001818
+tudela_ir,hold_slack_ns,0.001656
 tudela_ir,max_delays_ns,12.2987
 tudela_ir,period_ns,1.2987
-tudela_ir,power_mw,96.1239
-tudela_ir,setup_slack_ns,0.028601
+tudela_ir,power_mw,96.1278
+tudela_ir,setup_slack_ns,0.023404
 tudela_ir,synth_cells,47130
 tudela_ir,timed_endpoints,44623
-tudela_ir,wire_length_um,531754
+tudela_ir,wire_length_um,531821
 tudela_ir_eco,bench_cycles,4984
 tudela_ir_eco,bench_enqueue_mfps,710.71
 tudela_ir_eco,bench_release_mfps,676.83
@@ -50,16 +50,16 @@ tudela_ir_g833,wire_length_um,522579
 tudela_ir_q48,bench_cycles,4925
 tudela_ir_q48,bench_enqueue_mfps,746.6
 tudela_ir_q48,bench_release_mfps,713.4
-tudela_ir_q48,cell_area_um2,7077.03
+tudela_ir_q48,cell_area_um2,7077.1
 tudela_ir_q48,core_area_um2,18735.7
 tudela_ir_q48,die_area_um2,19962.5
 tudela_ir_q48,excepted_endpoints,3218
 tudela_ir_q48,exceptions,11
-tudela_ir_q48,hold_slack_ns,0.002034
+tudela_ir_q48,hold_slack_ns,0.000877
 tudela_ir_q48,max_delays_ns,12.25
 tudela_ir_q48,period_ns,1.25
-tudela_ir_q48,power_mw,82.4482
-tudela_ir_q48,setup_slack_ns,0.041054
+tudela_ir_q48,power_mw,82.4492
+tudela_ir_q48,setup_slack_ns,0.039661
 tudela_ir_q48,synth_cells,39783
 tudela_ir_q48,timed_endpoints,37071
-tudela_ir_q48,wire_length_um,414366
+tudela_ir_q48,wire_length_um,414309

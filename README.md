@@ -10,7 +10,7 @@ signed off at 770 MHz, brought to 800 MHz by a timing ECO on the frozen routed d
 833 MHz by a further ECO round of that revision (`tudela_ir_g833`). A derivative with 48 queues (16 ports by 3
 classes) and ten macros, `tudela_ir_q48`, is implemented on its own and signed off at 800 MHz. The released layouts
 and their figures below are of the RTL before commit e8e3290, which mends the reset timing of `in_ready` (design
-review T-2). With the mended RTL the base and the derivative are laid out again and signed off (runs r13 and q09,
+review T-2). With the mended RTL the base and the derivative are laid out again and signed off (runs r14 and q10,
 below); its ECO revision and grade are open.
 
 ![Routed layout, run r07](runs/r07_final.png)
@@ -46,7 +46,7 @@ from the sign-off command unless the table says otherwise.
 | Enqueue rate | above 595.24 M descriptors/s | 710.71 M/s at 770 MHz (`workload`); 759.58 M/s in the workload at `+period_ns=1.2` (the grade's power run) | r09, g03 |
 | Release rate | above 595.24 M descriptors/s | 676.83 M/s at 770 MHz (`workload`); 729.38 M/s in the workload at `+period_ns=1.2` (the grade's power run) | r09, g03 |
 | ECO size | at most 4% of instances, SLVT at most 28% | ECO: 29 cells resized (threshold swaps) and 1 buffer added, none removed or moved: 30 of 51,416, 0.06%. Grade, all rounds: 279 resized and 2 added, 281 of 51,416, 0.55% (limit 2,056; project ECO size check) | e03, g03 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes, gate-level runs pass on every netlist, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants (r09, e03, g03); on the mended RTL, every run passes, 99.6% and 99.1%, 29 of 30 and 19 of 20 mutants (b03, 15558a6; gate-level runs pass on the netlists of runs r13 and q09) | r09, e03, g03, b03 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes, gate-level runs pass on every netlist, 99.6% lines and 99.1% branches, 27 of 30 and 19 of 20 mutants (r09, e03, g03); on the mended RTL, every run passes, 99.6% and 99.1%, 29 of 30 and 19 of 20 mutants (b03, 15558a6; gate-level runs pass on the netlists of runs r13, q09, r14 and q10) | r09, e03, g03, b03 |
 
 ### The 48-queue derivative
 
@@ -74,27 +74,30 @@ not declared (below).
 | Bench, coverage, mutants | as for the base, at 48 queues | every run passes, gate-level runs pass, 99.6% lines and 99.1% branches, 29 of 30 and 19 of 20 mutants (q04, b02); on the mended RTL, every run passes, 99.6% and 99.1%, 29 of 30 and 19 of 20 mutants (b03, 15558a6) | q04, b02, b03 |
 | Class 3 | dropped, counted, no credit at 48 queues | `credits` checks it at 48 queues; `make bench-class3-bad` fails a top that serves class 3 | b02 |
 
-### The mended RTL, run r13
+### The mended RTL, runs r14 and q10
 
-Run r13 laid out the RTL with the `in_ready` fix: one `make -j2 signoff` of commit 43edf8f in a fresh clone whose
-build folder was empty, continued from the post-route stage at commit 7c8769b after that stage's change
-(`runs/r13_reset_fix_build.rst`). The base and the derivative were then signed off with `make signoff-level
-SIGNOFF_ARGS=--record` and `make q48-signoff-level SIGNOFF_ARGS=--record` on that build, which renewed their rows
-of `runs/signoff.csv`. The base gave **SIGNOFF PASS** for `tudela_ir` at 770 MHz (28 checks passed), and every project check passed on both levels. The derivative gave **SIGNOFF PASS** for `tudela_ir_q48` at 800 MHz (28 checks passed, its outline goal among them). The ECO revision and the grade are not signed off on the mended RTL:
-ECO round 1 routed with +8.4 ps of setup at 1.25 ns and +0.4 ps of hold at FF and 0 violations (flow's report),
-and the grade's round 2 did not run. The figures are listed in the table below.
+The figures of the mended RTL come from run r14 (`runs/r14_mended_build.rst`): one `make -j2 signoff
+SIGNOFF_ARGS=--record` of commit ba9471c in a fresh clone whose build folder was empty. The base (r14) and the
+derivative (q10) were signed off on that build with `make signoff-level SIGNOFF_ARGS=--record` and `make
+q48-signoff-level SIGNOFF_ARGS=--record`, which renewed their rows of `runs/signoff.csv`: **SIGNOFF PASS** for
+`tudela_ir` at 770 MHz (28 checks passed) and for `tudela_ir_q48` at 800 MHz (28 checks passed, its outline goal
+among them), and every project check passed on both. The ECO revision and the grade are not signed off on the mended RTL (Open).
 
-| Target | Specification | Base `tudela_ir`, run r13 | Derivative `tudela_ir_q48`, run q09 |
+| Target | Specification | Base `tudela_ir`, run r14 | Derivative `tudela_ir_q48`, run q10 |
 |---|---|---|---|
-| Main clock | 770 MHz on the base, 800 MHz on the derivative, at SS, 5% OCV | setup +28.6 ps at 1.2987 ns, TNS 0, modes func and shift | setup +41.1 ps at 1.25 ns, TNS 0, modes func and shift |
-| Hold | at SS and FF, 8 ps uncertainty | +1.8 ps at FF, +11.5 ps at SS | +2.0 ps at FF, +13.4 ps at SS |
-| Slew, capacitance, fanout | cell library limits | no violation (worst slew 299.1 ps of 320) | no violation (worst slew 273.1 ps of 320) |
-| Size | about 48,000 cells (base), about 39,000 (derivative) | 47,130 cells synthesized (776 more than before the fix, cause not read), 51,936 routed | 39,783 cells synthesized, 44,402 routed; die 19,963 um2 (goal 19,150 to 20,250 passed) |
+| Main clock | 770 MHz on the base, 800 MHz on the derivative, at SS, 5% OCV | setup +23.4 ps at 1.2987 ns, TNS 0, modes func and shift | setup +39.7 ps at 1.25 ns, TNS 0, modes func and shift |
+| Hold | at SS and FF, 8 ps uncertainty | +1.7 ps at FF, +11.5 ps at SS | +0.9 ps at FF, +13.5 ps at SS |
+| Slew, capacitance, fanout | cell library limits | no violation (worst slew 298 ps of 320) | no violation (worst slew 281 ps of 320) |
+| Size | about 48,000 cells (base), about 39,000 (derivative) | 47,130 cells synthesized, 51,945 routed | 39,783 cells synthesized, 44,403 routed; die 19,963 um2 (goal 19,150 to 20,250 passed) |
 | Routing | M2 to M7 for signals | 0 violations, 0 opens and 0 shorts; drc and lvs pass | 0 violations, 0 opens and 0 shorts; drc and lvs pass |
 | Static IR drop | 3% per rail | 1.00% (VSS), 0.97% (VDD) | 0.74% (VSS), 0.70% (VDD) |
 | Power | (figure only) | 96.1 mW at TT in `workload` at 770 MHz (estimate) | 82.4 mW at TT in `workload` at 800 MHz (estimate) |
-| Clock trees | port skew within the limits | `clk` port skew 15.9 ps at SS, 48.9 ps worst clock slew at TT | `clk` port skew 20.8 ps at SS, 28.0 ps worst clock slew at TT |
+| Clock trees | slew within 320 ps, port skew within the limits | `clk` port skew 16.5 ps at SS; root buffer input 242.7 ps at SS (below) | `clk` port skew 20.6 ps at SS; worst `clk` slew 112.2 ps at SS |
 | Bench, coverage, mutants | as for release 1.1 | every run passes, gate-level runs pass, 99.6% and 99.1%, 29 of 30 and 19 of 20 mutants (b03) | every run passes, gate-level runs pass, 99.6% and 99.1%, 29 of 30 and 19 of 20 mutants (b03) |
+
+Run r13 (`runs/r13_reset_fix_build.rst`) had built and signed off the same scripts and RTL before (setup +28.6
+ps and hold +1.8 ps on the base, +41.1 and +2.0 ps on the derivative). Run r14's routed databases already differ
+from r13's, so the build does not repeat yet (below).
 
 ## Release 1.1
 
@@ -130,7 +133,7 @@ power grid, and the scripts that build its database. It was first frozen at 1855
 changed once before release 1.1, so that two builds give the same database (`doc/plan.rst`, section 11). The
 `in_ready` fix changes its netlist function, and the build scripts changed again in commits e8e3290 (every repair
 on one thread) and 7c8769b (the post-route stage routes the whole block), so `make` on main builds the mended
-base of run r13, and release 1.1's databases are rebuilt from commit 2a6a82e. Floorplan, macros, pins, power grid
+base (runs r13 and r14, which differ), and release 1.1's databases are rebuilt from commit 2a6a82e. Floorplan, macros, pins, power grid
 and margins are unchanged. The 800 MHz and 833 MHz work is a set of ECO rounds on the base's final database
 (`eco/`); every round script runs on the mended base as well, so none is left outside the build.
 
@@ -143,7 +146,7 @@ repair, fill and GDS to the hand-off views, the sign-off of the 770 MHz base, of
 the 833 MHz grade (runs r09, e03 and g03), their views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF, SDC of each mode, pin order), the ECO size and frozen-shape checks, and a build that repeats: three builds
 from empty folders (runs r07, r08 and r09) gave byte-equal databases from synthesis to ECO round 1, and two (runs
-g02 and g03) byte-equal databases of the grade's round 2, with the flow of release 1.1 (but see run r12 under
+g02 and g03) byte-equal databases of the grade's round 2, with the flow of release 1.1 (but see runs r12 and r14 under
 open). The engine's stage
 registers stay without clock gates, settled by measurement in `doc/plan.rst`, section 8. The project's own checks
 (floorplan and chains, scan shift simulation, four-state simulation, layout report, clock-tree check, ECO size,
@@ -165,23 +168,19 @@ clock-tree check reads the SDC at the period of the level that it judges, states
 gives the load of each clock pin.
 
 Open:
-- The ECO revision and the grade of the mended RTL are not signed off. Run r13 (`make -j2 signoff` of commit 43edf8f in a fresh
-  clone with an empty build folder, continued at commit 7c8769b) built all four levels through routing with 0
-  violations, but the post-route stage's incremental routing met pins without access (DRT-1231) on the base and
-  the derivative, and a second detailed routing in the same session left 131 and 137 violations
-  (`runs/r13_reset_fix_build.rst`). The post-route stage now routes the whole block from its guides in the
-  session's first detailed routing. With it, the base and the derivative routed with 0 violations and gave
-  SIGNOFF PASS (runs r13 and q09, above). ECO round 1 also routed with 0 violations (+8.4 ps of setup at 1.25 ns
-  and +0.4 ps of hold at FF in the flow's report), but the build was stopped before its views, the grade's round 2
-  and their sign-off, so `tudela_ir_eco` and `tudela_ir_g833` are not signed off on the mended RTL, and their rows
-  of `runs/signoff.csv` are still those of release 1.1. A build of all four levels from an empty folder (`make -j2
-  signoff`, about 4 h) is needed to close them.
+- The ECO revision and the grade of the mended RTL are not signed off, and their rows of `runs/signoff.csv` are
+  still those of release 1.1. Run r14 built the base and the derivative with 0 violations and signed them off
+  (above), but its ECO round 1 met a pin without access (DRT-1231) in its incremental routing, and the routing
+  started again in the same session left 10 violations after 64 iterations, so the build stopped there
+  (`runs/r14_mended_build.rst`). An ECO round now ends its session on DRT-1231 and runs again in a new one
+  (`eco/access.tcl`, `eco/run_round.sh`). With it, ECO round 1 on run r14's base (run e05) ended its first session on DRT-1231 on net `_42505_`
+  and ran again in a second session, which had not ended at this commit; the grade's round 2 had not run.
 - Release 1.2 is not declared. The flow now runs every repair on one thread, which run r12 named as the cure for
   its tree stage's two possible databases (four repeats of r13's base tree stage were byte-equal), and the RTL has
   changed, so no build from main can be byte-equal to release 1.1. A release of the mended design needs a build
   from an empty folder with SIGNOFF PASS on all four levels, and the release runs.
-- The derivative's `clk` tree still has 118.9 ps of slew at SS at the input of the root buffer of the head-store
-  gates' tree, against 73.2 ps on the base. The entry buffer took the wire off the pin (28.3 to 2.5 fF), but the
+- The derivative's `clk` tree still has 112.2 ps of slew at SS at the input of a root buffer in run q10 (118.9 ps
+  at the head-store gates' root in q04), against 73.2 ps on the base of release 1.1. The entry buffer took the wire off the pin (28.3 to 2.5 fF), but the
   157 um from the entry buffer to that root, which the tree builder puts at the centre of the 48 gates, is one
   unbuffered wire whose own resistance and capacitance set its slew (115 ps at TT and FF too). It is within the
   320 ps limit and counted in the insertion delay and skew. Two trials at the tree stage only (runs q06 and q07,
@@ -192,6 +191,15 @@ Open:
   the derivative (setup +41.0 ps at 1.25 ns, hold +2.1 ps at FF in the flow's report), but its sign-off failed
   because the repeaters and their nets had the same names, which Yosys refuses in the final netlist; the tree
   stage is back at q04's, and the repeaters with apart names are the next change.
+- The base that main builds (run r14) has the worst `clk` slew of its tree at the input of its root buffer:
+  242.7 ps at SS, from 26.0 fF of wire between the `clk` pin and two buffers 111.7 and 171.9 um away, against
+  73.2 ps and 12.5 fF on the base of release 1.1. It is within the 320 ps limit and counted in insertion (293.2 to
+  339.5 ps at SS) and skew, and the sign-off's clock slew check at the sinks passes. The derivative's entry buffer
+  (`flow/clock_entry.tcl`) would take this wire off the pin, but is not applied to the base.
+- The whole build does not repeat yet. Runs r13 and r14 built the same scripts and RTL from empty folders, and
+  their routed databases differ before any post-route repair (at 1.25 ns before that repair, base setup -3.7
+  against -5.2 ps; final setup +28.6 against +23.4 ps on the base, hold at FF +2.0 against +0.9 ps on the
+  derivative). Run r13's build folder was gone, so the first stage that differs was not found.
 - `signoff/pending` is empty, and `tb/pending` is not in the repository.
 
 Known weaknesses:
@@ -218,12 +226,13 @@ Known weaknesses:
   the repairs with a multithreaded timer (the timer runs on one thread, and each net's pins are put in name order
   after repairs). Four builds (r07, r08, r09, r11) gave equal databases, but run r12 showed a further cause:
   `repair_timing` on eight threads numbered its new objects in an order that changed from run to run. Every
-  repair now runs on one thread; five runs of r13's base tree stage gave one database, and no whole build has
-  been repeated with it yet. Setting `ECO_THREADS` changes ECO round 1's thread count and therefore its result.
+  repair now runs on one thread; five runs of r13's base tree stage gave one database, but the whole build of run
+  r14 did not repeat run r13's (Open). Setting `ECO_THREADS` changes ECO round 1's thread count and therefore its result.
 - A detailed routing started again in one OpenROAD session after DRT-1231 left violations in run r13. The
   post-route stage therefore routes the whole block from its guides, which costs about as long as the routing
-  stage's detailed routing. The ECO rounds still answer DRT-1231 by destroying the named nets' wires and routing
-  again in the session, which was enough in runs e01 to e03 and g02 to g03 but is exposed to the same fault.
+  stage's detailed routing. In run r14 the ECO round's routing again in its session left 10 violations, so an ECO
+  round now ends its session on DRT-1231 and runs again from its start in a new session (`eco/run_round.sh`), which
+  repeats its repairs (about 10 minutes) before it routes.
 - Incremental detailed routing of the whole block needs about 24 GB, so no two can run side by side on a 47 GB
   machine.
 
