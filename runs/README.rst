@@ -379,6 +379,16 @@ and placed and repaired against 1.2 ns, so its slack is given at both periods, a
      - 0
      - 7,077
      - ``r14_mended_build.rst``
+   * - e05
+     - 2e05798
+     - ECO round 1 on run r14's base in two sessions: the first met DRT-1231 and ended, the second routed with 0 violations (flow's report, at 1.25 ns)
+     - +9.1 / -
+     - 0 / -
+     - +0.4 at FF, +10.9 at SS
+     - 0
+     - 0
+     - not read
+     - ``r14_mended_build.rst``
 
 The base, ECO round 1 and the grade's round 2 of run r11 (runs r11, e04 and g04, ``r11_four_levels.rst``) are
 byte-equal to those of runs r09, e03 and g03, and each gave SIGNOFF PASS with its record row. Run r12 (commit

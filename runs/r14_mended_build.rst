@@ -121,8 +121,25 @@ the listed nets' wires off before the new session's first detailed routing.
 Run e05 is ECO round 1 again on the same base database with these two files, started at 20:32. Its first
 session made the same repair (9 added, 4 resized, setup +10.1 ps and FF hold +2.2 ps with estimates), met
 DRT-1231 on the same pin, listed its net ``_42505_`` and ended with status 3. The second session made the same
-repair, took the wires off ``_42505_`` and started its detailed routing at 21:11; it had not ended when this
-record was written.
+repair, took the wires off ``_42505_`` and started its detailed routing at 21:11. That routing, the session's
+first, met no pin without access and went from 71 to 10, 10 and 0 violations in four iterations. The round took
+4,478 s for both sessions. Its report, on extracted parasitics::
+
+    start           SS setup     -1.0       -1.5  hold     11.5        0.0  FF setup    273.4        0.0  hold      1.7        0.0
+    repaired        SS setup     10.1        0.0  hold     11.5        0.0  FF setup    274.0        0.0  hold      2.2        0.0
+    rerouted        SS setup      9.1        0.0  hold     11.5        0.0  FF setup    274.0        0.0  hold      0.4        0.0
+    cells_added        9
+    cells_resized      4
+    cells              51954
+    slvt_share         0.0007 (36 cells)
+    drc_violations     0
+
+The lookup of a pin's net in ``eco/access.tcl`` repeats that of ``reroute_changes`` in ``flow/incremental.tcl``,
+which is left unchanged because the post-route stage hashes it and would lay out the signed-off base and
+derivative again.
+
+The ECO revision's views were written at 21:56, and its sign-off and the grade's round 2 were started on
+them; neither had ended when this record was written.
 
 What the run leaves
 ===================

@@ -173,8 +173,9 @@ Open:
   (above), but its ECO round 1 met a pin without access (DRT-1231) in its incremental routing, and the routing
   started again in the same session left 10 violations after 64 iterations, so the build stopped there
   (`runs/r14_mended_build.rst`). An ECO round now ends its session on DRT-1231 and runs again in a new one
-  (`eco/access.tcl`, `eco/run_round.sh`). With it, ECO round 1 on run r14's base (run e05) ended its first session on DRT-1231 on net `_42505_`
-  and ran again in a second session, which had not ended at this commit; the grade's round 2 had not run.
+  (`eco/access.tcl`, `eco/run_round.sh`). With it, ECO round 1 on run r14's base (run e05) ended its first session on DRT-1231 on net `_42505_`,
+  and its second session routed with 0 violations (+9.1 ps of setup at 1.25 ns and +0.4 ps of hold at FF in the
+  flow's report, 9 cells added and 4 resized). Its sign-off and the grade's round 2 had not ended at this commit.
 - Release 1.2 is not declared. The flow now runs every repair on one thread, which run r12 named as the cure for
   its tree stage's two possible databases (four repeats of r13's base tree stage were byte-equal), and the RTL has
   changed, so no build from main can be byte-equal to release 1.1. A release of the mended design needs a build
