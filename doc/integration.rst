@@ -53,8 +53,9 @@ are those of release 1.0.1. Its netlists predate the ``in_ready`` fix of the int
 in them ``in_ready`` is a plain register, which still takes a descriptor at the 3rd ``clk`` edge after ``rst_n``
 falls, so with those views the queue manager must count the transfers of the first three edges as lost. The
 mended RTL is laid out by ``make`` on main: its base gave SIGNOFF PASS at 770 MHz in run r14 (setup +23.4 ps at
-SS, hold +1.7 ps at FF, ``runs/r14_mended_build.rst``), while its ECO
-revision and grade are not signed off on it yet, so no view set of the mended RTL covers all levels. Figures marked r07 and e02 in these notes hold for release 1.1 too, and figures marked
+SS, hold +1.7 ps at FF, ``runs/r14_mended_build.rst``), and its ECO
+revision at 800 MHz in run e05 (setup +9.1 ps, hold +0.4 ps at FF). The grade is not signed off on it yet, so no
+view set of the mended RTL covers all levels, and none is released. Figures marked r07 and e02 in these notes hold for release 1.1 too, and figures marked
 g03 come from the grade. Release 1.0 (commit cd18020, runs r06 and e01) had other databases, and its views must
 not be mixed with those of 1.0.1 or 1.1. The pins, floorplan and power grid are those of the frozen base and are
 shared by all revisions.

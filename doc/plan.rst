@@ -602,7 +602,8 @@ the derivative routed with 0 violations and gave SIGNOFF PASS (setup +23.4 ps at
 does not repeat yet. Its ECO round 1 met DRT-1231 in its incremental routing, and the routing started again in
 the same session left 10 violations. An ECO round now ends its session on DRT-1231, lists the nets of the pins
 named, and runs again from its start in a new session, which takes those nets' wires off before its first
-detailed routing (``eco/access.tcl``, ``eco/run_round.sh``).
+detailed routing (``eco/access.tcl``, ``eco/run_round.sh``). So run, ECO round 1 of run e05 routed with 0
+violations in its second session and gave SIGNOFF PASS at 1.25 ns (setup +9.1 ps, hold +0.4 ps at FF).
 
 12 The 48-queue derivative
 ==========================

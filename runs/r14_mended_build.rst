@@ -138,13 +138,22 @@ The lookup of a pin's net in ``eco/access.tcl`` repeats that of ``reroute_change
 which is left unchanged because the post-route stage hashes it and would lay out the signed-off base and
 derivative again.
 
-The ECO revision's views were written at 21:56, and its sign-off and the grade's round 2 were started on
-them; neither had ended when this record was written.
+The ECO revision's views were written at 21:56. Its sign-off ran on them with the commands of ``make
+signoff`` for round 1 (``signoff run signoff/tudela_ir_eco.toml -D round=1 --record`` with a lock file of its own
+and 4 jobs, then the project checks), beside the grade's round 2. The command's last line::
+
+    SIGNOFF PASS tudela_ir_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +9.1 ps at 1.25 ns, hold +0.4 ps at FF and +13.4 ps at SS, 1.00% static drop, 98.6 mW at
+TT in ``workload`` at 800 MHz, and the frozen check (logic, ports, pins, pin order, outline) passed with 0 changes.
+Every project check passed on it: scan shift, four-state simulation, layout report, clock-tree check at
+1.25 ns, ECO size (13 cells touched, 0.03%, limit 2,077) and frozen shapes. The grade's round 2 had not ended when this record was written.
 
 What the run leaves
 ===================
 
 - ``tudela_ir`` and ``tudela_ir_q48`` are signed off on the mended RTL from this build, and their rows of
   ``runs/signoff.csv`` are renewed from it.
-- ``tudela_ir_eco`` and ``tudela_ir_g833`` are not signed off on the mended RTL; their rows are release 1.1's.
+- ``tudela_ir_eco`` is signed off on the mended RTL (run e05), and its row of ``runs/signoff.csv`` is renewed.
+- ``tudela_ir_g833`` is not; its row is release 1.1's.
 - Runs r13 and r14 differ, so the repeat of a whole build is not shown.

@@ -18,19 +18,19 @@ tudela_ir,wire_length_um,531821
 tudela_ir_eco,bench_cycles,4984
 tudela_ir_eco,bench_enqueue_mfps,710.71
 tudela_ir_eco,bench_release_mfps,676.83
-tudela_ir_eco,cell_area_um2,8409.09
+tudela_ir_eco,cell_area_um2,8496.74
 tudela_ir_eco,core_area_um2,23185.4
 tudela_ir_eco,die_area_um2,24547.1
-tudela_ir_eco,excepted_endpoints,3404
+tudela_ir_eco,excepted_endpoints,3546
 tudela_ir_eco,exceptions,11
-tudela_ir_eco,hold_slack_ns,0.002415
+tudela_ir_eco,hold_slack_ns,0.000444
 tudela_ir_eco,max_delays_ns,12.25
 tudela_ir_eco,period_ns,1.25
-tudela_ir_eco,power_mw,98.2157
-tudela_ir_eco,setup_slack_ns,0.010317
-tudela_ir_eco,synth_cells,46354
+tudela_ir_eco,power_mw,98.6086
+tudela_ir_eco,setup_slack_ns,0.009053
+tudela_ir_eco,synth_cells,47130
 tudela_ir_eco,timed_endpoints,44623
-tudela_ir_eco,wire_length_um,522563
+tudela_ir_eco,wire_length_um,531834
 tudela_ir_g833,bench_cycles,4984
 tudela_ir_g833,bench_enqueue_mfps,710.71
 tudela_ir_g833,bench_release_mfps,676.83

@@ -10,8 +10,8 @@ signed off at 770 MHz, brought to 800 MHz by a timing ECO on the frozen routed d
 833 MHz by a further ECO round of that revision (`tudela_ir_g833`). A derivative with 48 queues (16 ports by 3
 classes) and ten macros, `tudela_ir_q48`, is implemented on its own and signed off at 800 MHz. The released layouts
 and their figures below are of the RTL before commit e8e3290, which mends the reset timing of `in_ready` (design
-review T-2). With the mended RTL the base and the derivative are laid out again and signed off (runs r14 and q10,
-below); its ECO revision and grade are open.
+review T-2). With the mended RTL the base, its ECO revision and the derivative are laid out again and signed off (runs
+r14, e05 and q10, below); its grade is open.
 
 ![Routed layout, run r07](runs/r07_final.png)
 
@@ -81,7 +81,10 @@ SIGNOFF_ARGS=--record` of commit ba9471c in a fresh clone whose build folder was
 derivative (q10) were signed off on that build with `make signoff-level SIGNOFF_ARGS=--record` and `make
 q48-signoff-level SIGNOFF_ARGS=--record`, which renewed their rows of `runs/signoff.csv`: **SIGNOFF PASS** for
 `tudela_ir` at 770 MHz (28 checks passed) and for `tudela_ir_q48` at 800 MHz (28 checks passed, its outline goal
-among them), and every project check passed on both. The ECO revision and the grade are not signed off on the mended RTL (Open).
+among them), and every project check passed on both. ECO round 1 on that base (run e05, in two sessions after
+DRT-1231) gave **SIGNOFF PASS** for `tudela_ir_eco` at 800 MHz (29 checks passed): setup +9.1 ps at 1.25 ns, hold
++0.4 ps at FF and +13.4 ps at SS, 1.00% static drop, 98.6 mW, 9 cells added and 4 resized; its row of
+`runs/signoff.csv` is renewed from it. The grade is not signed off on the mended RTL (Open).
 
 | Target | Specification | Base `tudela_ir`, run r14 | Derivative `tudela_ir_q48`, run q10 |
 |---|---|---|---|
@@ -168,14 +171,13 @@ clock-tree check reads the SDC at the period of the level that it judges, states
 gives the load of each clock pin.
 
 Open:
-- The ECO revision and the grade of the mended RTL are not signed off, and their rows of `runs/signoff.csv` are
-  still those of release 1.1. Run r14 built the base and the derivative with 0 violations and signed them off
+- The grade of the mended RTL is not signed off, and its row of `runs/signoff.csv` is still that of release 1.1. Run r14 built the base and the derivative with 0 violations and signed them off
   (above), but its ECO round 1 met a pin without access (DRT-1231) in its incremental routing, and the routing
   started again in the same session left 10 violations after 64 iterations, so the build stopped there
   (`runs/r14_mended_build.rst`). An ECO round now ends its session on DRT-1231 and runs again in a new one
   (`eco/access.tcl`, `eco/run_round.sh`). With it, ECO round 1 on run r14's base (run e05) ended its first session on DRT-1231 on net `_42505_`,
-  and its second session routed with 0 violations (+9.1 ps of setup at 1.25 ns and +0.4 ps of hold at FF in the
-  flow's report, 9 cells added and 4 resized). Its sign-off and the grade's round 2 had not ended at this commit.
+  and its second session routed with 0 violations; `tudela_ir_eco` then gave SIGNOFF PASS (above). The grade's
+  round 2 on it had not ended at this commit.
 - Release 1.2 is not declared. The flow now runs every repair on one thread, which run r12 named as the cure for
   its tree stage's two possible databases (four repeats of r13's base tree stage were byte-equal), and the RTL has
   changed, so no build from main can be byte-equal to release 1.1. A release of the mended design needs a build
