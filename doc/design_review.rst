@@ -96,7 +96,10 @@ Every finding is listed in the table below with its failing case, severity, fix 
        800 MHz in the flow's report), closed by ECO round 1 (run e02) with 29 swaps and one buffer, 0.06% of the
        instances, setup +10.3 ps at 800 MHz, SLVT share 0.22%; the same base also took the 833 MHz grade (run
        g03): 250 more swaps and one hold buffer, 0.55% of the instances over both rounds, setup +10.4 ps at
-       1.2 ns, SLVT share 0.70%
+       1.2 ns, SLVT share 0.70%; on the RTL with the ``in_ready`` mend, run r14's base (setup +23.4 ps at
+       770 MHz) took ECO round 1 (run e05: 9 cells added and 4 resized, 0.03% of the instances, setup +9.1 ps at
+       800 MHz) and the grade's round 2 (run g05: 150 swaps and 17 hold buffers, 0.35% over both rounds, setup
+       +12.1 ps at 1.2 ns, SLVT share 0.4%)
    * - R2-1
      - A 17th descriptor for a full queue waited in the ingress register and lowered ``in_ready`` until that queue
        released a head, up to a frame duration of 1 ms, so every other queue lost its latency bound.

@@ -54,14 +54,16 @@ in them ``in_ready`` is a plain register, which still takes a descriptor at the 
 falls, so with those views the queue manager must count the transfers of the first three edges as lost. The
 mended RTL is laid out by ``make`` on main: its base gave SIGNOFF PASS at 770 MHz in run r14 (setup +23.4 ps at
 SS, hold +1.7 ps at FF, ``runs/r14_mended_build.rst``), and its ECO
-revision at 800 MHz in run e05 (setup +9.1 ps, hold +0.4 ps at FF). The grade is not signed off on it yet, so no
-view set of the mended RTL covers all levels, and none is released. Figures marked r07 and e02 in these notes hold for release 1.1 too, and figures marked
+revision at 800 MHz in run e05 (setup +9.1 ps, hold +0.4 ps at FF), and its grade at 833 MHz in run g05 (setup
++12.1 ps, hold +2.3 ps at FF), all on the build of run r14. That build's views (``make views``) cover all levels
+of the mended RTL, but none is released. Figures marked r07 and e02 in these notes hold for release 1.1 too, and figures marked
 g03 come from the grade. Release 1.0 (commit cd18020, runs r06 and e01) had other databases, and its views must
 not be mixed with those of 1.0.1 or 1.1. The pins, floorplan and power grid are those of the frozen base and are
 shared by all revisions.
 
-Hold at FF is +2.2 ps on the base, +2.4 ps on the ECO revision and +2.1 ps on the grade, so the chip's timing with
-the block's views leaves little hold margin at the block's ports and inside it.
+Hold at FF is +2.2 ps on the base, +2.4 ps on the ECO revision and +2.1 ps on the grade of release 1.1, and +1.7,
++0.4 and +2.3 ps on those of the mended RTL (runs r14, e05 and g05), so the chip's timing with the block's views
+leaves little hold margin at the block's ports and inside it.
 
 2 Pins
 ======
@@ -127,7 +129,8 @@ Liberty view of each revision also gives.
    * - ``clk``
      - 770 MHz, 800 MHz on the ECO revision, 833 MHz on the grade
      - west
-     - 253.9, 190.8, 157.1 ps (253.8, 190.7, 157.1 on the grade, g03)
+     - 253.9, 190.8, 157.1 ps (253.8, 190.7, 157.1 on the grade, g03); on the mended base of run r14, 313.4, 238.7,
+       198.9 ps (clock-tree check)
      - regulator, ``tod``, queue manager and egress scheduler ports
    * - ``bus_clk``
      - 1.0 GHz

@@ -603,7 +603,12 @@ does not repeat yet. Its ECO round 1 met DRT-1231 in its incremental routing, an
 the same session left 10 violations. An ECO round now ends its session on DRT-1231, lists the nets of the pins
 named, and runs again from its start in a new session, which takes those nets' wires off before its first
 detailed routing (``eco/access.tcl``, ``eco/run_round.sh``). So run, ECO round 1 of run e05 routed with 0
-violations in its second session and gave SIGNOFF PASS at 1.25 ns (setup +9.1 ps, hold +0.4 ps at FF).
+violations in its second session and gave SIGNOFF PASS at 1.25 ns (setup +9.1 ps, hold +0.4 ps at FF). The
+grade's round 2 on it (run g05) routed in one session and gave SIGNOFF PASS at 1.2 ns (setup +12.1 ps, hold
++2.3 ps at FF). Run again on this machine from run r14's own inputs (run p01), every stage of the base up to
+detailed placement gave byte-equal outputs, and the tree stage did not: its hold repair, on one thread, created
+four of its 1,377 buffers in another order, with the same names, places and connections, so the database's
+object order differs, and global routing visits nets in that order. The cause inside the repair is not traced.
 
 12 The 48-queue derivative
 ==========================

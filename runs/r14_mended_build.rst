@@ -6,7 +6,7 @@ Run r14 is one ``make -j2 signoff SIGNOFF_ARGS=--record`` of commit ba9471c in a
 was empty, started at 15:21 on 27 December, after the machine had been restarted without run r13's build folder. It is the first
 whole build with the one-thread repairs and the post-route stage that routes the whole block, and it builds the
 same scripts and RTL as run r13 (whose stages before post-route ran at commit 43edf8f with files that those
-stages do not read changed since). The base is run r14, the derivative run q10 and the ECO revision run e05.
+stages do not read changed since). The base is run r14, the derivative run q10, the ECO revision run e05 and the grade run g05.
 
 Builds
 ======
@@ -147,7 +147,60 @@ and 4 jobs, then the project checks), beside the grade's round 2. The command's 
 Its figures: setup +9.1 ps at 1.25 ns, hold +0.4 ps at FF and +13.4 ps at SS, 1.00% static drop, 98.6 mW at
 TT in ``workload`` at 800 MHz, and the frozen check (logic, ports, pins, pin order, outline) passed with 0 changes.
 Every project check passed on it: scan shift, four-state simulation, layout report, clock-tree check at
-1.25 ns, ECO size (13 cells touched, 0.03%, limit 2,077) and frozen shapes. The grade's round 2 had not ended when this record was written.
+1.25 ns, ECO size (13 cells touched, 0.03%, limit 2,077) and frozen shapes.
+
+The 833 MHz grade, run g05
+==========================
+
+The grade's round 2 (``eco/g833_round_2.tcl``, with ``eco/access.tcl`` and ``eco/run_round.sh`` of commit 2e05798)
+ran on run e05's round 1 from 21:56, beside the ECO revision's sign-off. It swapped 150 cells to SLVT by shared
+failing endpoints and added 17 hold buffers, met no pin without access, and routed with 0 violations in its
+first session; the round took 2,503 s. Its report, on extracted parasitics at 1.2 ns::
+
+    start           SS setup    -40.9   -13044.9  hold     10.9        0.0  FF setup    257.2        0.0  hold      0.4        0.0
+    repaired        SS setup     12.0        0.0  hold     10.9        0.0  FF setup    266.6        0.0  hold      2.4        0.0
+    rerouted        SS setup     12.1        0.0  hold     11.0        0.0  FF setup    267.0        0.0  hold      2.3        0.0
+    cells_added        17
+    cells_resized      150
+    cells              51971
+    slvt_share         0.0036 (186 cells)
+    drc_violations     0
+
+Its views were written at 22:45. Its sign-off (``make signoff-g833 SIGNOFF_ARGS=--record``) had passed the
+equivalence check when it was ended at 22:55 with the session, before any verdict. The same command ran again on
+the same build (round and views unchanged, ``SIGNOFF_JOBS=8``) from 23:41 on 27 December to 00:15. The
+command's last line::
+
+    SIGNOFF PASS tudela_ir_g833: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +12.1 ps at 1.2 ns, hold +2.3 ps at FF and +10.8 ps at SS, 1.00% static drop, 101.3 mW at TT
+in ``workload`` at 1.2 ns, and the frozen check passed with 0 changes. Every project check passed: scan shift,
+four-state simulation of RTL and netlist, layout report (51.8%, SLVT share 0.4% of 51,971 cells), clock-tree check
+at 1.2 ns (``clk`` worst slew 242.7 ps, insertion 290.7 to 339.5 ps, skew 48.8 ps at SS), ECO size over both
+rounds (26 added and 154 resized, 180 of 51,945 cells, 0.35%, limit 2,077) and frozen shapes (12 macros, 30,859
+VDD and 31,508 VSS shapes as in the base).
+
+Stage repeat, run p01
+=====================
+
+On 27 December, beside the grade's sign-off, the base's stages were run again one at a time in another clone of
+commit ba9471c on this machine, each from run r14's own input files (copied from r14's build folder), and each
+output was compared byte for byte with r14's before r14's own output was put back for the next stage::
+
+    SAME 1_synth.v
+    SAME 2_1_floorplan.odb
+    SAME 2_2_scan.odb
+    SAME 2_3_pdn.odb
+    SAME 3_1_place_global.odb
+    SAME 3_place.odb
+    DIFF 4_cts.odb
+
+The two tree-stage databases differ in 130 bytes. Their DEF files are byte-equal and their logs differ only in
+run times. A dump of every net's pins and every instance, in database order, differs in four instances and their
+output nets only, ``hold9586`` to ``hold9589`` on the ``tod`` input nets, which stand in another order, and in the
+order of the VDD and VSS pins that follow from it; sorted, the dumps are equal. These four are among the 1,377
+buffers of the stage's hold repair, which runs on one thread. Global routing visits nets in database order, so the
+routing that follows can differ. Which part of the repair orders them is not traced.
 
 What the run leaves
 ===================
@@ -155,5 +208,6 @@ What the run leaves
 - ``tudela_ir`` and ``tudela_ir_q48`` are signed off on the mended RTL from this build, and their rows of
   ``runs/signoff.csv`` are renewed from it.
 - ``tudela_ir_eco`` is signed off on the mended RTL (run e05), and its row of ``runs/signoff.csv`` is renewed.
-- ``tudela_ir_g833`` is not; its row is release 1.1's.
-- Runs r13 and r14 differ, so the repeat of a whole build is not shown.
+- ``tudela_ir_g833`` is signed off on the mended RTL (run g05), and its row of ``runs/signoff.csv`` is renewed.
+- Runs r13 and r14 differ, so the repeat of a whole build is not shown; the tree stage of the base is the first
+  that differs when run again from r14's inputs (run p01).

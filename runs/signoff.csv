@@ -34,19 +34,19 @@ tudela_ir_eco,wire_length_um,531834
 tudela_ir_g833,bench_cycles,4984
 tudela_ir_g833,bench_enqueue_mfps,710.71
 tudela_ir_g833,bench_release_mfps,676.83
-tudela_ir_g833,cell_area_um2,8409.16
+tudela_ir_g833,cell_area_um2,8497.98
 tudela_ir_g833,core_area_um2,23185.4
 tudela_ir_g833,die_area_um2,24547.1
-tudela_ir_g833,excepted_endpoints,3404
+tudela_ir_g833,excepted_endpoints,3546
 tudela_ir_g833,exceptions,11
-tudela_ir_g833,hold_slack_ns,0.002129
+tudela_ir_g833,hold_slack_ns,0.002302
 tudela_ir_g833,max_delays_ns,12.2
 tudela_ir_g833,period_ns,1.2
-tudela_ir_g833,power_mw,100.878
-tudela_ir_g833,setup_slack_ns,0.010408
-tudela_ir_g833,synth_cells,46354
+tudela_ir_g833,power_mw,101.282
+tudela_ir_g833,setup_slack_ns,0.012137
+tudela_ir_g833,synth_cells,47130
 tudela_ir_g833,timed_endpoints,44623
-tudela_ir_g833,wire_length_um,522579
+tudela_ir_g833,wire_length_um,531843
 tudela_ir_q48,bench_cycles,4925
 tudela_ir_q48,bench_enqueue_mfps,746.6
 tudela_ir_q48,bench_release_mfps,713.4
