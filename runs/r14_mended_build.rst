@@ -202,6 +202,15 @@ order of the VDD and VSS pins that follow from it; sorted, the dumps are equal. 
 buffers of the stage's hold repair, which runs on one thread. Global routing visits nets in database order, so the
 routing that follows can differ. Which part of the repair orders them is not traced.
 
+On 28 December, in the same clone, the routing stage ran again from r14's own tree-stage database (00:09 to 01:12,
+12 threads, beside the CI run of commit a59650d): its global-route and routed databases were byte-equal to
+r14's (``SAME 5_1_groute.odb``, ``SAME 5_route.odb``), with the same violation counts in every iteration. The
+base's tree stage then ran twice more from r14's placement, each in a folder of its own, beside the post-route
+stage's repeat; both gave r14's database byte for byte, and so differ from the first repeat's. The derivative's
+tree stage, run once from q10's placement, gave q10's database byte for byte. So the tree stage gives r14's
+database in two of three runs on this machine, and the other database in one, which ran beside an 8-job sign-off
+run; what decides it is not known.
+
 What the run leaves
 ===================
 
@@ -209,5 +218,6 @@ What the run leaves
   ``runs/signoff.csv`` are renewed from it.
 - ``tudela_ir_eco`` is signed off on the mended RTL (run e05), and its row of ``runs/signoff.csv`` is renewed.
 - ``tudela_ir_g833`` is signed off on the mended RTL (run g05), and its row of ``runs/signoff.csv`` is renewed.
-- Runs r13 and r14 differ, so the repeat of a whole build is not shown; the tree stage of the base is the first
-  that differs when run again from r14's inputs (run p01).
+- Runs r13 and r14 differ, so the repeat of a whole build is not shown. Run again from r14's inputs, every stage
+  up to detailed placement and the routing stage repeated byte for byte, and the base's tree stage gave another
+  database in one of three runs (run p01).
