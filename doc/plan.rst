@@ -606,8 +606,8 @@ detailed routing (``eco/access.tcl``, ``eco/run_round.sh``). So run, ECO round 1
 violations in its second session and gave SIGNOFF PASS at 1.25 ns (setup +9.1 ps, hold +0.4 ps at FF). The
 grade's round 2 on it (run g05) routed in one session and gave SIGNOFF PASS at 1.2 ns (setup +12.1 ps, hold
 +2.3 ps at FF). Run again on this machine from run r14's own inputs (run p01), every stage of the base up to
-detailed placement and the routing stage gave byte-equal outputs, and the tree stage gave another database in one
-of three runs: its hold repair, on one thread, created four of its 1,377 buffers in another order, with the same
+detailed placement and the routing, post-route and final stages gave byte-equal outputs, and the tree stage gave
+another database in one of three runs: its hold repair, on one thread, created four of its 1,377 buffers in another order, with the same
 names, places and connections, so the database's object order differs, and global routing visits nets in that
 order. What decides that order inside the repair is not traced.
 

@@ -401,7 +401,7 @@ and placed and repaired against 1.2 ns, so its slack is given at both periods, a
      - ``r14_mended_build.rst``
    * - p01
      - ba9471c
-     - the base's stages from synthesis to routing run again, one at a time, from run r14's own inputs on the same machine, outputs compared with r14's: equal up to detailed placement and in routing; the tree stage gave another database in one of three runs (same DEF, four hold buffers created in another order); the derivative's tree stage, once, equal
+     - the base's stages from synthesis to the final stage run again, one at a time, from run r14's own inputs on the same machine, outputs compared with r14's: equal up to detailed placement and in the routing, post-route and final stages (GDS and SPEF apart from their dates); the tree stage gave another database in one of three runs (same DEF, four hold buffers created in another order); the derivative's tree stage, once, equal
      - not timed
      - not timed
      - not timed

@@ -211,6 +211,12 @@ tree stage, run once from q10's placement, gave q10's database byte for byte. So
 database in two of three runs on this machine, and the other database in one, which ran beside an 8-job sign-off
 run; what decides it is not known.
 
+The post-route stage then ran again from the repeated routed database (01:32 to 02:38), and the final stage from
+its output (02:52 to 03:00). The post-route and final databases and the final DEF were byte-equal to r14's
+(``SAME 5_3_post_route.odb``, ``SAME 6_final.odb``, ``SAME 6_final.def``). The final SPEF differs only in its
+``*DATE`` line, and the final GDS only in the dates of its library and structure headers: its 11,220,012 records
+are equal with those dates left out.
+
 What the run leaves
 ===================
 
@@ -219,5 +225,5 @@ What the run leaves
 - ``tudela_ir_eco`` is signed off on the mended RTL (run e05), and its row of ``runs/signoff.csv`` is renewed.
 - ``tudela_ir_g833`` is signed off on the mended RTL (run g05), and its row of ``runs/signoff.csv`` is renewed.
 - Runs r13 and r14 differ, so the repeat of a whole build is not shown. Run again from r14's inputs, every stage
-  up to detailed placement and the routing stage repeated byte for byte, and the base's tree stage gave another
-  database in one of three runs (run p01).
+  up to detailed placement and the routing, post-route and final stages repeated byte for byte (GDS and SPEF
+  apart from their dates), and the base's tree stage gave another database in one of three runs (run p01).

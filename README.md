@@ -54,8 +54,8 @@ views are typical only, so power and every slack through a macro are estimates.
 
 Run r13 (`runs/r13_reset_fix_build.rst`) had built and signed off the same scripts and RTL before (setup +28.6
 ps and hold +1.8 ps on the base, +41.1 and +2.0 ps on the derivative). Run r14's routed databases differ from
-r13's, so the build does not repeat yet; repeats of r14's stages from its own inputs differ only in the tree
-stage, in one of its three runs (Open).
+r13's, so the build does not repeat yet; repeats of the base's stages from r14's own inputs differ only in the
+tree stage, in one of its three runs (Open).
 
 ## Release 1.1
 
@@ -176,8 +176,8 @@ Open:
   against -5.2 ps; final setup +28.6 against +23.4 ps on the base, hold at FF +2.0 against +0.9 ps on the
   derivative). Run r13's build folder was gone. The base's stages were then run again on this machine, each from
   run r14's own inputs (run p01, `runs/r14_mended_build.rst`): synthesis, floorplan, scan, power grid, global and
-  detailed placement and routing gave byte-equal outputs, and the tree stage gave another database in one of three
-  runs. That database's DEF and log are equal to r14's, but its hold repair (on one thread) created four of its
+  detailed placement, routing, post-route repair and the final stage gave byte-equal outputs (GDS and SPEF apart
+  from their dates), and the tree stage gave another database in one of three runs. That database's DEF and log are equal to r14's, but its hold repair (on one thread) created four of its
   1,377 hold buffers, those on the `tod` input nets (`hold9586` to `hold9589`), in another order, so the
   database's object order and the supply nets' pin order differ, and routing reads the database in that order.
   What decides the order inside the repair is not traced.
